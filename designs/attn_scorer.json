@@ -1,0 +1,22 @@
+{
+  "top": "attn_scorer",
+  "files": ["rtl/attn_pkg.sv", "rtl/common/*.sv", "rtl/scorer/*.sv"],
+  "inc": [],
+  "clocks": [{"port": "core_clk", "period_ns": 1.071, "target_ns": 1.071}],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "attn_scorer_tb",
+    "files": ["model/attn_model_pkg.sv", "model/attn_scorer_model.sv", "tb/attn_scorer_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 20,
+    "plusargs": ["+test=random"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/attn_scorer_model.sv",
+  "macros": ["fakeram7_64x256"],
+  "platform": "asap7",
+  "flow": {"config": "flow/synth/attn_scorer.mk", "sdc": ["constraints/attn_scorer_func.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

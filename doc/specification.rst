@@ -1,0 +1,438 @@
+.. ===========================================================================
+.. specification.rst
+.. Function, timing, clocking and floorplan of Bermejo-ATTN
+.. ===========================================================================
+
+===================================
+Bermejo-ATTN specification
+===================================
+
+1 Design
+========
+
+Bermejo-ATTN computes one decode step of block-sparse attention for one KV
+head. A query of 64 INT8 elements is scored against a window of up to 1,024
+cached tokens, held as 128 blocks of 8 tokens. A block scorer bounds every
+block from 4-bit per-dimension key summaries and drops the blocks that cannot
+matter. The surviving tokens are streamed, one per cycle, through four KV
+slices that each hold 16 of the 64 dimensions. The top level adds the four
+partial scores, runs the online softmax and returns 64 BF16 results.
+
+The design has three levels, listed below.
+
+=============== ================== ======================= ==================== ===============
+Level           Kind               Instances               Macros               Cells, estimate
+=============== ================== ======================= ==================== ===============
+bermejo_attn    top                1                       none of its own      11,000 own
+attn_slice      hardened partition u_slice0 to u_slice3    8 fakeram_256x128    21,000 each
+attn_scorer     hardened partition u_scorer                4 fakeram7_64x256    22,000
+=============== ================== ======================= ==================== ===============
+
+Ports, registers and conflict outcomes are given in the interface datasheet
+(Bermejo-ATTN interface datasheet). Figures measured on the design are in the
+README's results table, each with the run that produced it.
+
+2 Operation
+===========
+
+2.1 Pass
+--------
+
+A pass is one query against the window. It runs as follows.
+
+1. The query loader takes the five beats of a query into the staging register
+   and checks its framing and length.
+2. The pass starts when a query is staged and the unit is free (section 4.1).
+   The top sends the five beats to the partitions on one 128-bit bus. The
+   scorer takes every beat and slice i takes beat i.
+3. The scorer scans the window's blocks in order, two per cycle, bounds each
+   from its summary, applies the threshold rule and queues the survivors.
+4. The scorer's issue stage emits the tokens of each queued block, one per
+   cycle, then one ``iss_end`` marker.
+5. Each slice reads the key row of the token, forms its 16-term partial score
+   and sends it to the top.
+6. The top adds the four partial scores, scales the sum into the base-2
+   domain, updates the running maximum and sum, and broadcasts the token's
+   weight and shift.
+7. Each slice reads the value row and accumulates the weighted value.
+8. After the last token the top forms the reciprocal of the sum. Each slice
+   normalizes its 16 accumulators to BF16 and sends them to the top, which
+   returns them in four result beats.
+
+Refill runs beside passes (section 2.6).
+
+2.2 Block summary and bounds
+----------------------------
+
+For block b and dimension d the codes are ``cmax = max(k >> 4)`` and
+``cmin = min(k >> 4)`` over the block's 8 keys, with an arithmetic shift, so
+each code is a 4-bit two's complement value and every key lies in
+``[16*cmin, 16*cmax + 15]``.
+
+The upper bound UB sums ``q * (16*cmax + 15)`` over dimensions with
+``q >= 0`` and ``q * 16*cmin`` over dimensions with ``q < 0``. The lower
+bound LB sums ``q * 16*cmin`` where ``q >= 0`` and ``q * (16*cmax + 15)``
+where ``q < 0``. Both are exact 22-bit two's complement integers.
+
+2.3 Threshold rule
+------------------
+
+The threshold T is a 23-bit two's complement register that starts each pass
+at -2^22. Margin m is the configuration's 16-bit unsigned margin, and
+``L' = LB - m`` is formed in 23 bits. A block takes part when it is valid and
+lies in the window (block number below ``ceil(L / 8)``). With skipping
+enabled, for the pair (A, B) of one cycle::
+
+    A survives  = A takes part and UB_A >= T
+    T1          = A takes part ? max(T, L'_A) : T
+    B survives  = B takes part and UB_B >= T1
+    T'          = B takes part ? max(T1, L'_B) : T1
+
+With skipping disabled every block that takes part survives and T is not
+used. Survivors enter the queue in block order. The results depend on the
+order of T updates, so the reference model follows this rule exactly.
+
+2.4 Softmax arithmetic
+----------------------
+
+Every step below is exact integer arithmetic, and the reference model
+computes it the same way.
+
+1. The score is ``s = ps0 + ps1 + ps2 + ps3``, 22 bits, where ``ps_i`` is the
+   16-term INT8 dot product of slice i.
+2. The scale is BF16 with sign bit g, exponent e and mantissa f. If e is 0
+   the scaled score is 0. Otherwise ``P = (g ? -s : s) * (128 + f)`` and,
+   with ``h = e - 126``, the scaled score is ``x = P << h`` for h >= 0 and
+   ``x = P >>> -h`` for h < 0. x is saturated to 24-bit two's complement and
+   is in units of 1/256 (Q.8). An exponent of 255 is taken as 254.
+3. ``xi = (x + 255) >>> 8``, the ceiling of x as an integer.
+4. The running maximum M is an integer. On the first token of a pass
+   ``M = xi`` and ``d = 0``. Later, if ``xi > M`` then ``d = xi - M`` and
+   ``M = xi``, otherwise d = 0. The shift sent to the slices is
+   ``min(d, 63)``.
+5. ``y = x - 256*M``, never positive, ``yi = y >>> 8`` and ``yf = y & 255``.
+   ``E = 32768 + ((yf * (21524 + ((11244 * yf) >> 8))) >> 8)``, a 16-bit
+   approximation of ``2^15 * 2^(yf/256)`` that is exact at both ends. The
+   weight is ``p = E >> (-yi)``, 0 when ``-yi`` is 16 or more. p = 32,768 is
+   1.0.
+6. The sum is ``S = (S >> d) + p``, 26 bits, cleared at pass start.
+7. Each slice accumulates ``acc = (acc >>> d) + p * v`` for each dimension,
+   34-bit two's complement, cleared at pass start.
+8. After the last token ``R = floor(2^40 / S)``, 27 bits, and R = 0 when S is
+   0.
+9. Each result is ``z = acc * R`` (61 bits). With ``u = |z|``, the BF16 value
+   is 0x0000 when u = 0. Otherwise, with w the position of the leading one of
+   u, the sign is that of z, the exponent field is ``w + 87`` and the
+   mantissa is the 7 bits below the leading one, truncated (bits below
+   bit 0 are zero). A pass with no token therefore returns 64 zeros.
+
+The token that sets M has ``y`` in (-256, 0], so p >= 16,384 and S never
+falls below 16,384 once a token has been seen. R then fits in 27 bits.
+
+2.5 Scorer cycle behaviour
+--------------------------
+
+The scorer's per-cycle issue trace at its ports (``iss_*``, ``bnk_busy`` and
+``sum_credit``) is defined by the register transfer description below. The
+reference model follows it cycle by cycle. All registers change at rising
+edges. "In cycle n" means the value that a register holds in cycle n.
+
+Input registers. Every input port is registered. The scorer acts on the
+registered copy, so a beat driven by the top's output register in cycle c is
+acted on in cycle c + 1.
+
+Pass start. In the cycle in which the input register holds a query beat with
+``qry_last``, the scorer takes L from it, latches the margin and skip enable
+from the ``cfg_`` input registers and, at the end of that cycle, sets
+``scan_active``, clears the scan pointer and sets T to -2^22. Beats 0 to 3
+have been kept in the query register in earlier cycles. The block count is
+``N = ceil(L/8)`` and the pair count ``ceil(N/2)``. ``bnk_busy[k]`` is set at
+the same edge for each bank k below ``ceil(N/32)``.
+
+Scan. Stage 0 is the register that drives the summary macros' pins. In a
+cycle in which ``scan_active`` is high and the credit rule holds, the next
+pair is loaded into stage 0 at the end of the cycle and the scan pointer
+advances. ``scan_active`` falls when the last pair of the window is loaded.
+The credit rule is ``free >= 2*inflight + 2``, where free is 16 less the
+queue count in that cycle and inflight counts the pairs in stages 0 to 5 in
+that cycle. A pair loaded into stage 0 in cycle r reaches the loop stage,
+stage 5, in cycle r + 5. Its block valid flags are taken in cycle r + 1.
+
+Loop. In the cycle in which stage 5 holds a pair, the threshold rule of
+section 2.3 decides both blocks, and at the end of that cycle T takes T'
+and the survivors are written into the queue, the even block first.
+
+Queue. 16 entries of block numbers. A block written at the end of cycle n
+can be taken by the issue stage in cycle n + 1.
+
+Issue stage. It holds the current block and token. In each cycle:
+
+* With a current block, it emits token ``8*block + t`` into the output
+  register. If t is the block's last token (7, or ``(L-1) mod 8`` in the
+  window's last block) it takes the queue's head as the next current block,
+  if the queue holds one in this cycle, else it becomes empty. Otherwise t
+  advances.
+* With no current block and a non-empty queue, it takes the head as the
+  current block with t = 0 and emits nothing in this cycle.
+* With no current block, an empty queue, ``scan_active`` low, no pair in
+  stages 0 to 5 and a pass in progress, it emits ``iss_end`` and the pass
+  ends.
+
+``iss_first`` is high with the first token of a pass. A token emitted in
+cycle c is on ``iss_*`` in cycle c + 1. Blocks flow with no gap when the
+queue is not empty.
+
+Bank busy. The progress of a pass in a cycle is the block number of the
+current block if there is one, else of the queue's head, else twice the pair
+number in the oldest occupied stage, else twice the scan pointer while
+``scan_active`` is high, else 128. Bank k is done in a cycle when the
+progress is at least 32(k + 1). ``bnk_busy[k]`` falls at the end of the
+16th consecutive cycle in which bank k is done.
+
+Summary buffer. The buffer holds one summary. Beats are written into it as
+they arrive and the summary is complete with the beat that has ``sum_last``.
+In a cycle in which the scan does not load stage 0 and the buffer holds a
+complete summary, the write is loaded into stage 0 instead, and in the next
+cycle the macro pins carry it. At the end of that cycle the block's valid
+flag is set, the buffer is freed and ``sum_credit`` is high in the following
+cycle. A ``blk_valid`` input clears the block's valid flag at the end of the
+cycle in which its register holds it, and wins over a write in the same
+cycle. If the buffer holds a summary of the same block, complete or not yet
+complete, it is cancelled: a complete one is freed at once with its credit,
+and an incomplete one is freed with its credit after its last beat, and is
+never written.
+
+With ``SCORE_LANES`` = 1 the scan takes one block per step, block 2a reading
+the even macros and block 2a+1 the odd macros of word a, and the credit rule
+is ``free >= inflight + 1``. The loop decides one block per cycle with the
+same rule.
+
+2.6 Refill
+----------
+
+A packet's beats are written through the shared write bus into the key or
+value bank of each slice. The top computes the block summary from the key
+beats as they pass, and after a well-formed last beat moves it to the
+summary slot. The slot sends it to the scorer in four beats when the
+scorer's buffer is free. The top counts one credit for that buffer, which a
+transfer takes and ``sum_credit`` returns.
+
+A packet's first beat waits (``refill_tready`` low) while any of the
+following holds: the bank ``tdest[6:5]`` is busy in the scorer's flags as the
+top registers them; fewer than 10 cycles have passed since the pass start
+decision; a staged query could start but for an open packet or pending
+summary, and the open packet has ended. At the first beat the top sends
+``blk_valid`` to the scorer and drops a summary of the same block that waits
+in the slot. The last beat waits while the slot is occupied.
+
+3 Clocks, resets and modes
+==========================
+
+3.1 Clocks
+----------
+
+The clocks are listed below.
+
+=========== ===================== ====================== =================================
+Clock       Period                Uncertainty            Domain
+=========== ===================== ====================== =================================
+core_clk    1.071 ns (933.7 MHz)  30 ps setup, 10 ps hold Everything except the ring
+ring_clk    10 ns, asynchronous   300 ps setup, 10 ps hold Configuration ring
+=========== ===================== ====================== =================================
+
+Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF, with 5%
+on-chip variation. In shift mode both clocks run at 10 ns.
+
+3.2 Resets
+----------
+
+``core_rst_n`` and ``ring_rst_n`` are asynchronous and active low. Each
+enters a reset synchronizer of two stages that asserts at once and releases
+after two edges of its clock. All other registers are reset synchronously.
+The core reset is registered once in the top and once more in each
+partition's input register, and the top's own logic takes it after two
+registers as well, so that every level leaves reset in the same cycle.
+``query_ready``, ``refill_tready`` and ``result_valid`` are forced low by the
+synchronizer's output, so that no port accepts or offers a transfer while the
+logic behind it is in reset.
+
+A core reset alone aborts the pass, empties the queue, marks every block
+invalid, drops the staged query, an open packet and a pending summary, and
+raises a reload request. The ring side answers it with a transfer of the
+update register, and no pass starts until that transfer has arrived. A ring
+reset alone restores the shift, update and shadow registers to their
+defaults and starts a transfer of the defaults, which the core applies at
+its next pass start.
+
+The minimum lengths are 2 ``core_clk`` cycles for ``core_rst_n`` and 2
+``ring_clk`` cycles for ``ring_rst_n``. Either length covers at least one
+edge of the synchronizer, whose output then holds the domain in reset for two
+more edges, and the handshake of section 3.3 recovers from either reset in
+any of its phases.
+
+3.3 Configuration crossing
+--------------------------
+
+Configuration crosses from ``ring_clk`` to ``core_clk`` by a four-phase
+handshake. The ring side holds a shadow register that loads from the update
+register only while the handshake is idle, and then raises its request. A
+transfer starts after each ``ring_update``, after a ring reset, and when the
+synchronized reload request is high. The core side synchronizes the request
+in two stages, captures the shadow into its pending register when the
+request is first seen high, raises its acknowledge and clears the reload
+request. The ring side drops the request when it sees the acknowledge and
+starts no new transfer until it sees the acknowledge low again. The request,
+the acknowledge, the reload request and the held shadow are the only signals
+that cross. The shadow is stable from one ``ring_clk`` edge before the
+request rises until the acknowledge is seen, which bounds its crossing to one
+core period.
+
+The core applies the pending register at each pass start and sends the
+applied copy to the scorer on ``cfg_``.
+
+3.4 Modes
+---------
+
+In functional mode ``scan_en`` is 0. In shift mode ``scan_en`` is 1, both
+clocks run at 10 ns and the clock gates pass every edge.
+
+3.5 Clock gates
+---------------
+
+Clock gates sit behind the ``clock_gate`` wrapper. They gate the query
+registers of the scorer and the slices, the slices' accumulators, the
+scorer's summary read registers, the top's staging register and its result
+buffer. Each gate's test enable is ``scan_en``.
+
+4 Timing
+========
+
+4.1 Pass sequence in the top
+----------------------------
+
+The pass start decision is made in a cycle s in which a query is staged, no
+pass is running, no refill packet is open, the summary slot is empty with the
+credit held, and the configuration has arrived since the last core reset.
+The top applies the pending configuration at the end of cycle s, sends query
+beats 0 to 4 in cycles s + 1 to s + 5 from its output register, and frees
+the staging register at the end of cycle s + 5. A pass runs until its last
+result beat has been taken.
+
+4.2 Issue latency
+-----------------
+
+From a block's issue at the scorer's output register in cycle n, the token
+is in the top's broadcast register in cycle n + 1 and in the slice input
+register in cycle n + 2. The key macro takes the address at the end of cycle
+n + 2, and the key row register holds the row in cycle n + 4. The issue
+latency is 4 cycles, against a limit of 5.
+
+4.3 Score-to-weight latency
+---------------------------
+
+A token in the slice input register in cycle i has its partial score in the
+slice output register in cycle i + 4 and in the top's input register in cycle
+i + 5. The top's six softmax stages put its weight in the top's output
+register in cycle i + 11 and in the slice input register in cycle i + 12,
+when its value row is registered too. The accumulators take it at the end of
+cycle i + 13.
+
+4.4 Throughput
+--------------
+
+The scorer scans two blocks per cycle and a surviving block occupies the
+slices for 8 cycles, so with one survivor in sixteen blocks the scan keeps
+pace with the issue stage. The figure ``slice_feed_pct`` is the key rows read
+over the cycles from the first to the last key read of each pass, in percent,
+averaged over the passes of the workload run, with a goal of at least 98.
+
+5 Memories
+==========
+
+All macros sit behind the wrappers ``sram_256x128`` and ``sram_64x256``. The
+macros are listed below. Their Liberty views are typical only, so figures
+that rest on them are estimates.
+
+================= =============== ===== =====================================
+Macro             Size (um)       Count Contents
+================= =============== ===== =====================================
+fakeram_256x128   16.72 x 84.0    32    Key and value rows, 8 per slice
+fakeram7_64x256   33.25 x 46.8    4     Block summaries, in the scorer
+================= =============== ===== =====================================
+
+Both are single port with a registered read: the word addressed at an edge
+with ``ce_in`` high appears on ``rd_out`` after that edge, and ``rd_out`` is
+undefined after an edge with ``ce_in`` low. A read in the same edge as a write
+of the word returns the old word. The wrappers therefore capture read data in
+the cycle after the read and never use ``rd_out`` otherwise.
+
+6 Floorplan
+===========
+
+6.1 Outline
+-----------
+
+The floorplan follows the data flow. The four slices stand along the south
+edge of the die, west to east, a top band runs the full width above them and
+the scorer takes the north-west corner above the band. The region east of
+the scorer holds the refill and summary logic under the north-edge refill
+pins and the result link at the east edge. The sizes below derive from the
+macros and the utilization targets. Utilization is standard-cell area over
+core area less macro area.
+
+================== ================= ==================================================
+Item               Size (um)         Derivation
+================== ================= ==================================================
+Slice              96.08 x 184       Two rows of four macros, 2 x (2 x 16.72 + 14.6)
+                                     wide, 2 x 84 + 16 high
+Scorer             272 x 54          4 x 33.25 + 2 x 59 + 20 wide, 46.8 + 7.2 high
+Top band           392 x 34          Height set by the wires that cross it
+East region        118 x 54          Die width less scorer and channel
+Die                392 x 272         184 + 34 + 54 high, ratio 1.44
+================== ================= ==================================================
+
+The slice's free area is 17,679 less 11,236 for macros, 6,443 um2, which
+holds 3,608 um2 of cells at 56%. The scorer's free area is 14,688 less 6,224,
+8,464 um2, which holds 4,062 um2 at 48%. Channels between partitions, and
+between a partition and the die edge, are at most 10 um wide.
+
+6.2 Slice
+---------
+
+The key banks form the north row and the value banks the south row. In each
+row the macros are paired pin edge to pin edge (bank 0 MY, bank 1 R0, bank 2
+MY, bank 3 R0) across a logic region 14.6 um wide, and the two pairs stand
+back to back in the middle, flush with the slice's sides. The west region
+serves banks 0 and 1 and the score and accumulate lanes of local dimensions
+0 to 7, the east region banks 2 and 3 and dimensions 8 to 15. A 16 um north
+band holds the final score adder, normalization and the port registers, and
+every slice pin is on the north edge on M5.
+
+6.3 Scorer
+----------
+
+The four macros stand along the north edge in the order ``u_cmax_even``
+(MY), region A, ``u_cmin_even`` (R0), the loop column, ``u_cmax_odd`` (MY),
+region B, ``u_cmin_odd`` (R0). Regions A and B hold the bound trees of the
+even and odd block, so that 512 read bits enter each region from both sides.
+The loop column, 20 um wide between the backs of the two inner macros, holds
+the threshold loop, the queue, the issue stage, the spare cells and the
+narrow port registers. The ``sum_`` and ``qry_`` registers sit at the foot of
+regions A and B next to the south-edge pins.
+
+6.4 Layers and power
+--------------------
+
+Partitions route on M1 to M6 and the top on M1 to M7. Partition power pins
+are their M6 straps, and the top's M7 straps drop onto them. The static drop
+limit of 2% is split as 1.2% inside a partition and 0.8% in the top, with
+6 mW for each 256x128 macro and 7 mW for each 64x256 macro.
+
+6.5 Clock
+---------
+
+``core_clk`` enters on the west edge. The top drives one clock pin per
+partition at the middle of its port edge, and each partition builds its own
+tree with the macros' clock pins on the register tree. The top's tree delays
+its own registers to the partitions' insertion delay, so that the port
+registers of every level lie within 5% of the period of their mean arrival.

@@ -1,0 +1,26 @@
+# attn_slice: KV slice partition, placed four times in bermejo_attn.
+kind = "block"
+kit = "asap7"
+cells = 42000                      # twice the 21,000-cell estimate
+
+[limits]
+ir_drop_pct = 1.2                  # the partition's share of the 2% static drop
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power]
+macro_mw.fakeram_256x128 = 6.0
+
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["func"]
+period_ns = 1.071
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.030]

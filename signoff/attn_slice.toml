@@ -1,0 +1,49 @@
+# ============================================================================
+# attn_slice.toml
+# Sign-off configuration of the KV slice partition
+# ============================================================================
+
+include = "signoff/attn_slice.limits.toml"
+design  = "designs/attn_slice.json"
+
+[files]
+synth = "build/attn_slice/1_synth.v"
+odb   = "build/attn_slice/6_final.odb"
+gds   = "build/attn_slice/6_final.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/attn_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/attn_slice_shift.sdc"]
+
+# Partition port budget: 60% of the period outside the partition
+[[timing.port]]
+name      = ["*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.643]
+output_ns = [0.0, 0.643]
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+# Scan
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are inserted after synthesis"

@@ -1,0 +1,50 @@
+# ============================================================================
+# bermejo_attn.toml
+# Sign-off configuration of the top level
+# ============================================================================
+
+include = "signoff/bermejo_attn.limits.toml"
+design  = "designs/bermejo_attn.json"
+patience = 3
+
+[files]
+synth = "build/bermejo_attn/1_synth.v"
+odb   = "build/bermejo_attn/6_final.odb"
+gds   = "build/bermejo_attn/6_final.gds"
+
+# Memories inside the partitions
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["tb/macros/fakeram7_64x256.sv"]
+
+# Hardened partitions
+[[macro]]
+name = "attn_slice"
+lef  = "build/attn_slice/views/attn_slice.lef"
+gds  = "build/attn_slice/6_final.gds"
+lib  = { slow = "build/attn_slice/views/attn_slice_slow.lib", fast = "build/attn_slice/views/attn_slice_fast.lib", typical = "build/attn_slice/views/attn_slice_typical.lib" }
+
+[[macro]]
+name = "attn_scorer"
+lef  = "build/attn_scorer/views/attn_scorer.lef"
+gds  = "build/attn_scorer/6_final.gds"
+lib  = { slow = "build/attn_scorer/views/attn_scorer_slow.lib", fast = "build/attn_scorer/views/attn_scorer_fast.lib", typical = "build/attn_scorer/views/attn_scorer_typical.lib" }
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/bermejo_attn_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/bermejo_attn_shift.sdc"]
+
+# Scan
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are inserted after synthesis"
