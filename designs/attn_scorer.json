@@ -1,22 +1,62 @@
 {
   "top": "attn_scorer",
-  "files": ["rtl/attn_pkg.sv", "rtl/common/*.sv", "rtl/scorer/*.sv"],
+  "files": [
+    "rtl/attn_pkg.sv",
+    "rtl/common/*.sv",
+    "rtl/scorer/*.sv"
+  ],
   "inc": [],
-  "clocks": [{"port": "core_clk", "period_ns": 1.071, "target_ns": 1.071}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.071,
+      "target_ns": 1.071
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "attn_scorer_tb",
-    "files": ["model/attn_model_pkg.sv", "model/attn_scorer_model.sv", "tb/attn_scorer_tb.sv"],
+    "files": [
+      "model/attn_model_pkg.sv",
+      "model/attn_scorer_model.sv",
+      "tb/attn_scorer_tb.sv"
+    ],
     "inc": [],
     "data": [],
-    "seconds": 20,
-    "plusargs": ["+test=random"]
+    "seconds": 10,
+    "plusargs": [
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=lengths +seed=1",
+      "+test=invalid +seed=1",
+      "+test=full +seed=1",
+      "+test=race +seed=1",
+      "+test=cancel +seed=1",
+      "+test=reset +seed=1"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/attn_scorer_model.sv",
-  "macros": ["fakeram7_64x256"],
+  "macros": [
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/synth/attn_scorer.mk", "sdc": ["constraints/attn_scorer_func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/synth/attn_scorer.mk",
+    "sdc": [
+      "constraints/attn_scorer_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -78,8 +78,8 @@ next beat with ``query_last``), or when L is 0 or above 1,024.
 
 A well-formed query is held in the staging register. ``query_ready`` is low
 from the cycle after its fifth beat is accepted until the staged query has
-been sent to the partitions, which ends 5 cycles after its pass starts
-(section 4.1 of the specification). ``query_ready`` is low while the core is
+been sent to the partitions, and rises again 6 cycles after the pass start
+decision (the specification, section 4.1). ``query_ready`` is low while the core is
 in reset.
 
 2.3 Refill link

@@ -120,11 +120,17 @@ computes it the same way.
    34-bit two's complement, cleared at pass start.
 8. After the last token ``R = floor(2^40 / S)``, 27 bits, and R = 0 when S is
    0.
-9. Each result is ``z = acc * R`` (61 bits). With ``u = |z|``, the BF16 value
-   is 0x0000 when u = 0. Otherwise, with w the position of the leading one of
-   u, the sign is that of z, the exponent field is ``w + 87`` and the
-   mantissa is the 7 bits below the leading one, truncated (bits below
-   bit 0 are zero). A pass with no token therefore returns 64 zeros.
+9. Each result approximates ``acc * R / 2^40`` from 12-bit mantissas. The
+   BF16 value is 0x0000 when acc or R is 0. Otherwise, with ``a = |acc|``,
+   ``wa`` the position of the leading one of a and ``wr`` that of R, the
+   mantissas are ``ma = floor(a * 2^(11 - wa))`` and
+   ``mr = floor(R * 2^(11 - wr))``, both from 2,048 to 4,095, and
+   ``m = ma * mr``. If bit 23 of m is set, the exponent field is
+   ``wa + wr + 88`` and the mantissa is ``m[22:16]``. Otherwise the exponent
+   field is ``wa + wr + 87`` and the mantissa is ``m[21:15]``. The sign is
+   that of acc. A pass with no token therefore returns 64 zeros. The 12-bit
+   mantissas keep the error below one unit of the truncated BF16 mantissa,
+   and let one 12 by 12 multiplier serve all 16 dimensions of a slice.
 
 The token that sets M has ``y`` in (-256, 0], so p >= 16,384 and S never
 falls below 16,384 once a token has been seen. R then fits in 27 bits.
@@ -180,7 +186,8 @@ Issue stage. It holds the current block and token. In each cycle:
 
 ``iss_first`` is high with the first token of a pass. A token emitted in
 cycle c is on ``iss_*`` in cycle c + 1. Blocks flow with no gap when the
-queue is not empty.
+queue is not empty. ``iss_token`` holds its last value while ``iss_valid``
+is low.
 
 Bank busy. The progress of a pass in a cycle is the block number of the
 current block if there is one, else of the queue's head, else twice the pair
@@ -198,14 +205,25 @@ flag is set, the buffer is freed and ``sum_credit`` is high in the following
 cycle. A ``blk_valid`` input clears the block's valid flag at the end of the
 cycle in which its register holds it, and wins over a write in the same
 cycle. If the buffer holds a summary of the same block, complete or not yet
-complete, it is cancelled: a complete one is freed at once with its credit,
-and an incomplete one is freed with its credit after its last beat, and is
-never written.
+complete, or a beat of it is in the input register in that cycle, the
+summary is cancelled. A complete one is freed at the end of that cycle, with
+``sum_credit`` high in the next cycle, and a write that would have been
+loaded into stage 0 in that cycle is not loaded. An incomplete one is freed
+likewise after its last beat. A cancelled summary is never written. A
+summary whose last beat is in the input register in cycle m is written from
+stage 0 in cycle m + 2 at the earliest, with ``sum_credit`` high in cycle
+m + 3. Summary beats need not be consecutive.
+
+The ports are idle in the cycle in which the registered ``rst_n`` rises,
+because the input registers are held clear while it is low. Every
+``bnk_busy`` flag has fallen before the next pass can start, since a pass
+starts only after the previous result has been taken.
 
 With ``SCORE_LANES`` = 1 the scan takes one block per step, block 2a reading
 the even macros and block 2a+1 the odd macros of word a, and the credit rule
 is ``free >= inflight + 1``. The loop decides one block per cycle with the
-same rule.
+same rule, and the progress of a pass counts the block number of the oldest
+occupied stage or of the scan pointer.
 
 2.6 Refill
 ----------
@@ -260,9 +278,10 @@ A core reset alone aborts the pass, empties the queue, marks every block
 invalid, drops the staged query, an open packet and a pending summary, and
 raises a reload request. The ring side answers it with a transfer of the
 update register, and no pass starts until that transfer has arrived. A ring
-reset alone restores the shift, update and shadow registers to their
-defaults and starts a transfer of the defaults, which the core applies at
-its next pass start.
+reset alone restores the shift and update registers to their defaults and
+starts a transfer, which loads the shadow with the defaults. The core
+applies them at its next pass start. The shadow itself has no reset, so that
+a ring reset never changes it while the core may be capturing it.
 
 The minimum lengths are 2 ``core_clk`` cycles for ``core_rst_n`` and 2
 ``ring_clk`` cycles for ``ring_rst_n``. Either length covers at least one
@@ -301,8 +320,9 @@ clocks run at 10 ns and the clock gates pass every edge.
 
 Clock gates sit behind the ``clock_gate`` wrapper. They gate the query
 registers of the scorer and the slices, the slices' accumulators, the
-scorer's summary read registers, the top's staging register and its result
-buffer. Each gate's test enable is ``scan_en``.
+scorer's summary read registers, the top's staging register, its summary
+builder and slot, and its result buffer. Each gate's test enable is
+``scan_en``.
 
 4 Timing
 ========
@@ -315,8 +335,9 @@ pass is running, no refill packet is open, the summary slot is empty with the
 credit held, and the configuration has arrived since the last core reset.
 The top applies the pending configuration at the end of cycle s, sends query
 beats 0 to 4 in cycles s + 1 to s + 5 from its output register, and frees
-the staging register at the end of cycle s + 5. A pass runs until its last
-result beat has been taken.
+the staging register at the end of cycle s + 5, so that ``query_ready`` is
+high from cycle s + 6. A pass runs until its last result beat has been
+taken.
 
 4.2 Issue latency
 -----------------

@@ -1,0 +1,127 @@
+# ============================================================================
+# Makefile
+# Build and check flow of Bermejo-ATTN
+# ============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+LEVEL          ?= attn_slice
+LEVELS          = attn_slice attn_scorer bermejo_attn
+PARTITIONS      = attn_slice attn_scorer
+BENCH_LEVELS    = attn_scorer bermejo_attn
+MAIN_PARTITION  = attn_scorer
+THREADS        ?= 4
+
+FLOW_HOME ?= /opt/orfs/flow
+BUILD      = build/$(LEVEL)
+STAMPS     = $(BUILD)/stamps
+
+# The stage scripts find their level and folder here
+export LEVEL BUILD THREADS
+
+.PHONY: synth floorplan pdn place all-place early bench test clean
+
+# ============================================================================
+# Content stamps
+# ============================================================================
+
+# A stage runs again only when the content of its inputs changes. Its stamp
+# is named by a hash over those files, a string of settings and the key of
+# the stage before it, so a change anywhere upstream renames every stamp after.
+hash = $(shell (echo '$(2)'; cat $(sort $(wildcard $(1))) /dev/null) | sha256sum | cut -c1-16)
+
+rtl_attn_slice   = rtl/attn_pkg.sv $(wildcard rtl/common/*.sv rtl/slice/*.sv)
+rtl_attn_scorer  = rtl/attn_pkg.sv $(wildcard rtl/common/*.sv rtl/scorer/*.sv)
+rtl_bermejo_attn = rtl/attn_pkg.sv $(wildcard rtl/*/*.sv)
+
+level_scripts = $(wildcard flow/$(LEVEL)/*.tcl)
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+# Yosys maps flops to DFFHQx4 unless barred, and that cell has no scan twin.
+# The platform sets DONT_USE_CELLS itself, so the list is given on the command line.
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+orfs_settings = DESIGN_CONFIG=$(CURDIR)/flow/synth/$(LEVEL).mk \
+                PROJECT_DIR=$(CURDIR) \
+                WORK_HOME=$(CURDIR)/$(BUILD)/orfs \
+                NUM_CORES=4 \
+                DONT_USE_CELLS='$(DONT_USE_CELLS)'
+
+orfs_results = $(BUILD)/orfs/results/asap7/$(LEVEL)/base
+orfs_reports = $(BUILD)/orfs/reports/asap7/$(LEVEL)/base
+
+synth_inputs = $(rtl_$(LEVEL)) \
+               flow/synth/common.mk \
+               flow/synth/$(LEVEL).mk \
+               $(wildcard flow/synth/*.tcl) \
+               constraints/$(LEVEL)_func.sdc
+synth_key   := $(call hash,$(synth_inputs),$(orfs_settings))
+
+# The cell report is cheap and follows its script, so it is written every time
+synth: $(STAMPS)/synth.$(synth_key)
+	awk -f flow/synth/synth_cells.awk $(orfs_reports)/synth_stat.txt > $(BUILD)/reports/synth_cells.txt
+
+$(STAMPS)/synth.$(synth_key):
+	rm -rf $(BUILD)/orfs
+	mkdir -p $(BUILD)/logs $(BUILD)/reports $(STAMPS)
+	TMPDIR=/tmp $(MAKE) -C $(FLOW_HOME) $(orfs_settings) do-yosys-canonicalize do-yosys \
+	  > $(BUILD)/logs/1_synth.log 2>&1 || { tail -40 $(BUILD)/logs/1_synth.log; exit 1; }
+	cp $(orfs_results)/1_2_yosys.v $(BUILD)/1_synth.v
+	cp constraints/$(LEVEL)_func.sdc $(BUILD)/1_synth.sdc
+	rm -f $(STAMPS)/synth.*
+	touch $@
+
+# ============================================================================
+# Floorplan, power grid and placement
+# ============================================================================
+
+floorplan_key := $(call hash,flow/scripts/floorplan.tcl $(level_scripts) constraints/$(LEVEL)_func.sdc,$(synth_key))
+pdn_key       := $(call hash,flow/scripts/pdn.tcl $(level_scripts),$(floorplan_key))
+place_key     := $(call hash,flow/scripts/place.tcl flow/scripts/scan_insert.tcl $(level_scripts) $(wildcard constraints/$(LEVEL)_*.sdc),$(pdn_key))
+
+define run_stage
+	mkdir -p $(BUILD)/logs $(STAMPS)
+	openroad -exit -no_init -threads $(THREADS) flow/scripts/$(1).tcl 2>&1 | tee $(BUILD)/logs/$(1).log
+	rm -f $(STAMPS)/$(1).*
+	touch $@
+endef
+
+floorplan: $(STAMPS)/floorplan.$(floorplan_key)
+pdn:       $(STAMPS)/pdn.$(pdn_key)
+place:     $(STAMPS)/place.$(place_key)
+
+$(STAMPS)/floorplan.$(floorplan_key): $(STAMPS)/synth.$(synth_key)
+	$(call run_stage,floorplan)
+
+$(STAMPS)/pdn.$(pdn_key): $(STAMPS)/floorplan.$(floorplan_key)
+	$(call run_stage,pdn)
+
+$(STAMPS)/place.$(place_key): $(STAMPS)/pdn.$(pdn_key)
+	$(call run_stage,place)
+
+all-place:
+	for level in $(PARTITIONS); do $(MAKE) place LEVEL=$$level; done
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+# Early sign-off reads the placed database where it is current, else the netlist
+early_input = $(if $(wildcard $(STAMPS)/place.$(place_key)),$(BUILD)/4_place.odb,$(BUILD)/1_synth.v)
+
+early: synth
+	signoff run signoff/$(LEVEL).toml --early $(early_input)
+
+bench:
+	for level in $(BENCH_LEVELS); do signoff run signoff/$$level.toml --only lock,design,bench; done
+
+test: bench
+	$(MAKE) place LEVEL=$(MAIN_PARTITION)
+	for level in $(LEVELS); do $(MAKE) early LEVEL=$$level; done
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,53 @@
+# ============================================================================
+# attn_scorer_func.sdc
+# Block scorer constraints in functional mode
+# ============================================================================
+
+# Times in ps, capacitance in fF
+
+# ----------------------------------------------------------------------------
+# core_clk
+# ----------------------------------------------------------------------------
+
+set core_period 1071
+
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+set_clock_uncertainty -setup 30 [get_clocks core_clk]
+set_clock_uncertainty -hold  10 [get_clocks core_clk]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The summary macros have a typical view only, so they carry twice the margin
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x256]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+
+# Functional mode: scan shift off, clock gates follow their enables
+set_case_analysis 0 [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
+# Ports
+# ----------------------------------------------------------------------------
+
+# The clock port gets no driving cell, so that the block's timing views leave it out
+set data_inputs [all_inputs -no_clocks]
+
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $data_inputs
+set_load 10 [all_outputs]
+
+# Every port is registered next to its pin, and the top owns 60% of the period
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+set port_budget [expr {0.6 * $core_period}]
+
+set_input_delay  {*}$outside -max $port_budget $data_inputs
+set_input_delay  {*}$outside -min 0            $data_inputs
+set_output_delay {*}$outside -max $port_budget [all_outputs]
+set_output_delay {*}$outside -min 0            [all_outputs]
