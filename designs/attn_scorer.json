@@ -36,7 +36,9 @@
       "+test=full +seed=1",
       "+test=race +seed=1",
       "+test=cancel +seed=1",
-      "+test=reset +seed=1"
+      "+test=reset +seed=1",
+      "+test=edge +seed=1",
+      "+test=edge +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

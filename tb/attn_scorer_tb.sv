@@ -139,7 +139,7 @@ module attn_scorer_tb;
   // Bench state
   // ==========================================================================
 
-  typedef enum int {KEYS_RANDOM, KEYS_SAME, KEYS_HOT} key_style_t;
+  typedef enum int {KEYS_RANDOM, KEYS_SAME, KEYS_HOT, KEYS_GIVEN} key_style_t;
 
   typedef struct {
     int           block;
@@ -177,6 +177,7 @@ module attn_scorer_tb;
   key_style_t traffic_style;
   int         hot_percent;
   int         spread_max;
+  bit         config_noise;
 
   int    cycle;
   int    mismatches;
@@ -211,6 +212,7 @@ module attn_scorer_tb;
     int offset;
     int spread;
     int hot;
+    if (style == KEYS_GIVEN) return;
     offset = random_range(-90, 90);
     spread = random_range(0, spread_max);
     hot    = (style == KEYS_HOT) && chance(hot_percent);
@@ -448,6 +450,12 @@ module attn_scorer_tb;
       if (beat > 0) tick();
       qry_valid = 1'b1;
       qry_last  = (beat == 4);
+      // The configuration need only be static from beat 4, so random values
+      // on the earlier beats show a capture in the wrong cycle
+      if (config_noise) begin
+        cfg_margin      = (beat < 4) ? 16'(random_word()) : margin;
+        cfg_skip_enable = (beat < 4) ? random_word() % 2 : skip;
+      end
       /* verilator unroll_disable */
       for (int j = 0; j < 16; j++) qry_data[8 * j +: 8] = (beat < 4) ? query[16 * beat + j] : 8'(random_word());
       if (beat == 4) begin
@@ -738,6 +746,261 @@ module attn_scorer_tb;
   endtask
 
   // ==========================================================================
+  // Threshold edges
+  // ==========================================================================
+
+  // Codes of the edge test, written into the keys before each packet
+  int code_high [128][64];
+  int code_low  [128][64];
+
+  // Code bit values that decided an edge, by lane, macro (0 cmax, 1 cmin),
+  // dimension, bit and value
+  bit edge_seen [2][2][64][4][2];
+  int edge_sets;
+  int edge_passes;
+
+  task automatic random_codes(int block, int spread);
+    /* verilator unroll_disable */
+    for (int d = 0; d < DIMS; d++) begin
+      int center;
+      center = random_range(-8, 7);
+      code_low[block][d]  = center - random_range(0, spread);
+      code_high[block][d] = center + random_range(0, spread);
+      if (code_low[block][d] < -8) code_low[block][d] = -8;
+      if (code_high[block][d] > 7) code_high[block][d] = 7;
+    end
+  endtask
+
+  task automatic copy_codes(int from, int to);
+    /* verilator unroll_disable */
+    for (int d = 0; d < DIMS; d++) begin
+      code_high[to][d] = code_high[from][d];
+      code_low[to][d]  = code_low[from][d];
+    end
+  endtask
+
+  // Token 0 carries the high code and the other tokens the low code
+  task automatic write_codes(int block);
+    /* verilator unroll_disable */
+    for (int d = 0; d < DIMS; d++) begin
+      /* verilator unroll_disable */
+      for (int t = 0; t < BLOCK_TOKENS; t++) begin
+        int code;
+        code = (t == 0) ? code_high[block][d] : code_low[block][d];
+        keys[BLOCK_TOKENS * block + t][d] = 8'(16 * code + random_range(0, 15));
+      end
+    end
+  endtask
+
+  function automatic int code_upper(int block);
+    int sum;
+    sum = 0;
+    /* verilator unroll_disable */
+    for (int d = 0; d < DIMS; d++) begin
+      if (query[d] >= 0) sum += int'(query[d]) * (16 * code_high[block][d] + 15);
+      else sum += int'(query[d]) * 16 * code_low[block][d];
+    end
+    return sum;
+  endfunction
+
+  function automatic int code_lower(int block);
+    int sum;
+    sum = 0;
+    /* verilator unroll_disable */
+    for (int d = 0; d < DIMS; d++) begin
+      if (query[d] >= 0) sum += int'(query[d]) * 16 * code_low[block][d];
+      else sum += int'(query[d]) * (16 * code_high[block][d] + 15);
+    end
+    return sum;
+  endfunction
+
+  // Moves one code by one step and pushes the other code of the dimension
+  // along where the order would break. Returns 0 at the end of the range.
+  function automatic bit nudge_code(int block, int d, bit high, int step);
+    int value;
+    value = (high ? code_high[block][d] : code_low[block][d]) + step;
+    if (value < -8 || value > 7) return 0;
+    if (high) begin
+      code_high[block][d] = value;
+      if (code_low[block][d] > value) code_low[block][d] = value;
+    end else begin
+      code_low[block][d] = value;
+      if (code_high[block][d] < value) code_high[block][d] = value;
+    end
+    return 1;
+  endfunction
+
+  // Narrows or widens the two blocks, one code step at a time, until
+  // LB of block low_block less UB of block high_block is a margin from 1 to
+  // 65535
+  function automatic bit fit_margin(int low_block, int high_block);
+    /* verilator unroll_disable */
+    for (int i = 0; i < 20000; i++) begin
+      int gap;
+      int d;
+      bit positive;
+      gap = code_lower(low_block) - code_upper(high_block);
+      if (gap >= 1 && gap <= 65535) return 1;
+      d = random_range(0, DIMS - 1);
+      if (query[d] == 0) continue;
+      positive = query[d] > 0;
+      if (chance(50)) void'(nudge_code(low_block, d, !positive, ((gap < 1) == positive) ? 1 : -1));
+      else void'(nudge_code(high_block, d, positive, ((gap < 1) == positive) ? -1 : 1));
+    end
+    return 0;
+  endfunction
+
+  task automatic make_edge_query();
+    make_query(0);
+    if (chance(30)) begin
+      /* verilator unroll_disable */
+      for (int i = 0; i < 8; i++) begin
+        int pick;
+        pick = random_range(0, 4);
+        query[random_range(0, DIMS - 1)] = (pick == 0) ? 8'sd0 : (pick == 1) ? -8'sd128 : (pick == 2) ? 8'sd127 :
+                                           (pick == 3) ? -8'sd1 : 8'sd1;
+      end
+    end
+  endtask
+
+  task automatic mark_edge_bits(int block, bit upper);
+    /* verilator unroll_disable */
+    for (int d = 0; d < DIMS; d++) begin
+      int macro;
+      int code;
+      if (query[d] == 0) continue;
+      macro = ((query[d] > 0) == upper) ? 0 : 1;
+      code  = (macro == 0) ? code_high[block][d] : code_low[block][d];
+      /* verilator unroll_disable */
+      for (int j = 0; j < 4; j++) edge_seen[block % 2][macro][d][j][(code >> j) & 1] = 1;
+    end
+  endtask
+
+  function automatic int edge_bits_seen();
+    int count;
+    count = 0;
+    /* verilator unroll_disable */
+    foreach (edge_seen[lane, macro, d, j, v]) count += int'(edge_seen[lane][macro][d][j][v]);
+    return count;
+  endfunction
+
+  // Random summaries around one decision. The target's upper bound equals
+  // the edge block's lower bound less the margin at margin base, so an
+  // error of any size in either bound changes the pass at base - 1 or at
+  // base. The twin of the edge block has a near-equal lower bound.
+  task automatic edge_set();
+    int target;
+    int edge_block;
+    int twin;
+    int other;
+    int after;
+    int last;
+    int length;
+    int lower_max;
+    int base;
+    int blocks [$];
+    int margins [$];
+
+    target     = random_range(1, BLOCKS - 1);
+    edge_block = (target % 2 == 1 && chance(35)) ? target - 1 : random_range(0, target - 1);
+    make_edge_query();
+    random_codes(edge_block, random_range(0, 3));
+    random_codes(target, random_range(0, 3));
+    if (!fit_margin(edge_block, target)) return;
+    blocks = '{edge_block, target};
+    lower_max = code_lower(edge_block);
+
+    // Partner of the edge block with a near-equal lower bound
+    twin = edge_block ^ 1;
+    if (twin < target && chance(40)) begin
+      int d;
+      copy_codes(edge_block, twin);
+      d = random_range(0, DIMS - 1);
+      if (chance(70)) void'(nudge_code(twin, d, query[d] < 0, chance(50) ? 1 : -1));
+      if (code_lower(twin) - code_upper(target) <= 65535) begin
+        blocks.push_back(twin);
+        if (code_lower(twin) > lower_max) lower_max = code_lower(twin);
+      end
+    end
+
+    // Earlier block with a lower bound below the edge
+    other = random_range(0, target - 1);
+    if (chance(30) && other != edge_block && other != twin) begin
+      random_codes(other, random_range(1, 4));
+      if (code_lower(other) < lower_max) blocks.push_back(other);
+    end
+
+    // Later block, decided at random
+    after = target + random_range(1, 6);
+    last  = target;
+    if (after < BLOCKS && chance(50)) begin
+      random_codes(after, random_range(0, 3));
+      blocks.push_back(after);
+      last = after;
+    end
+
+    // Load the summaries
+    wait_settled();
+    /* verilator unroll_disable */
+    foreach (blocks[i]) begin
+      write_codes(blocks[i]);
+      tick();
+      open_packet(blocks[i], 1, random_range(0, 3), KEYS_GIVEN);
+    end
+    wait_settled();
+
+    // Margins around the edge
+    base = lower_max - code_upper(target);
+    margins = chance(50) ? '{base - 1, base} : '{base, base - 1};
+    if (base < 65535 && chance(40)) margins.push_back(base + 1);
+    length = BLOCK_TOKENS * last + random_range(1, BLOCK_TOKENS);
+    if (chance(20)) length += random_range(0, 64);
+    if (length > TOKENS) length = TOKENS;
+    config_noise = 1;
+    /* verilator unroll_disable */
+    foreach (margins[i]) begin
+      launch_pass(length, 16'(margins[i]), 1'b1, 1);
+      if ((target inside {expected_blocks}) != (margins[i] >= base))
+        bench_fail($sformatf("edge set %0d: block %0d not on its edge at margin %0d", edge_sets, target, margins[i]));
+      finish_pass();
+      edge_passes++;
+    end
+    config_noise = 0;
+
+    // Bits that decided the edge, the edge block only when its lower bound
+    // is the only largest one
+    mark_edge_bits(target, 1);
+    if (code_lower(edge_block) == lower_max && !(twin inside {blocks} && code_lower(twin) == lower_max))
+      mark_edge_bits(edge_block, 0);
+    if (twin inside {blocks} && code_lower(twin) == lower_max && code_lower(edge_block) != lower_max)
+      mark_edge_bits(twin, 0);
+    edge_sets++;
+
+    // Drop the set
+    wait_settled();
+    /* verilator unroll_disable */
+    foreach (blocks[i]) begin
+      tick();
+      open_packet(blocks[i], 0, 0, KEYS_GIVEN);
+    end
+  endtask
+
+  task automatic test_edge(int set_total);
+    int bits;
+    traffic_percent = 0;
+    edge_sets       = 0;
+    edge_passes     = 0;
+    /* verilator unroll_disable */
+    foreach (edge_seen[lane, macro, d, j, v]) edge_seen[lane][macro][d][j][v] = 0;
+    /* verilator unroll_disable */
+    while (edge_sets < set_total) edge_set();
+    bits = edge_bits_seen();
+    $display("attn_scorer_tb: %0d edge sets, %0d edge passes, %0d of 2048 code bit values decided an edge",
+             edge_sets, edge_passes, bits);
+    if (bits != 2048) bench_fail($sformatf("only %0d of 2048 code bit values decided an edge", bits));
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -770,6 +1033,7 @@ module attn_scorer_tb;
     traffic_style     = KEYS_RANDOM;
     hot_percent       = 0;
     spread_max        = 16;
+    config_noise      = 0;
     scan_en           = 1'b0;
     scan_in           = '0;
     qry_valid         = 1'b0;
@@ -797,6 +1061,7 @@ module attn_scorer_tb;
       "race":    test_race();
       "cancel":  test_cancel();
       "reset":   test_reset(12);
+      "edge":    test_edge(200);
       default:   bench_fail($sformatf("unknown test %s", test_name));
     endcase
     wait_settled();
