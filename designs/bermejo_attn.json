@@ -1,26 +1,78 @@
 {
   "top": "bermejo_attn",
-  "files": ["rtl/attn_pkg.sv", "rtl/common/*.sv", "rtl/scorer/*.sv", "rtl/slice/*.sv", "rtl/top/*.sv"],
+  "files": [
+    "rtl/attn_pkg.sv",
+    "rtl/common/*.sv",
+    "rtl/scorer/*.sv",
+    "rtl/slice/*.sv",
+    "rtl/top/*.sv"
+  ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.071, "target_ns": 1.071},
-    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "core_clk",
+      "period_ns": 1.071,
+      "target_ns": 1.071
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "attn_tb",
-    "files": ["model/attn_model_pkg.sv", "tb/attn_tb*.sv"],
+    "files": [
+      "model/attn_model_pkg.sv",
+      "tb/attn_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=corners",
+      "+test=framing",
+      "+test=dr1",
+      "+test=config",
+      "+test=reset_traffic",
+      "+test=reset_min"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/attn_model_pkg.sv",
-  "macros": ["fakeram_256x128", "fakeram7_64x256"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/synth/bermejo_attn.mk", "sdc": ["constraints/bermejo_attn_func.sdc"]},
-  "goal": {"figure": "bench_slice_feed_pct", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/synth/bermejo_attn.mk",
+    "sdc": [
+      "constraints/bermejo_attn_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_slice_feed_pct",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

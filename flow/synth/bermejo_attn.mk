@@ -20,9 +20,8 @@ export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/flow/synth/blackbox_parameters.tc
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 
-# Multipliers and adders written as operators map smallest with the stock
-# adder map and ABC's area script, which still maps to the clock period.
-# The slice came to 3,600 um2 of cells this way, against 4,700 without the
-# adder map and 5,400 without ABC.
-export ADDER_MAP_FILE  = $(PLATFORM_DIR)/yoSys/cells_adders_$(PRIMARY_VT_TAG).v
+# ABC's area script, which still maps to the clock period, without the
+# stock adder map. The adder map saved a quarter of the slice's cell area
+# but left each carry-propagate adder a ripple of FAx1 cells, which ABC
+# cannot restructure: the accumulator path came to 1,548 ps at placement.
 export ABC_AREA        = 1

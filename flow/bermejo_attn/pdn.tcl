@@ -1,0 +1,30 @@
+# ============================================================================
+# pdn.tcl
+# Top grid from M1 rails to M7 straps over the partitions
+# ============================================================================
+
+# Core grid
+# M7 straps cross the whole die and are the top's supply pins, where a
+# chip-level M8 mesh would feed them. Under them the top's own logic has
+# the partitions' rail and M5 pitch, with M6 straps between the M5 straps
+# and M7. Over a partition the M7 straps land on its M6 supply pins. The M7
+# offset keeps every strap pair clear of a partition's keep-out edge.
+define_pdn_grid -name core -voltage_domains CORE -pins M7
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 2.7 -offset 2.000
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.224 -pitch 10.8 -offset 5.000
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# The stock M6 to M7 via array puts its cuts closer than the deck's V6 spacing
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+# Partitions, joined from M7 to their M6 pins
+# The keep-out spans the channels beside and between the slices, which hold
+# no rows, so that the grid leaves no strip there to repair.
+define_pdn_grid -name partitions -voltage_domains CORE -macro \
+  -cells {attn_slice attn_scorer} -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}

@@ -1,0 +1,210 @@
+# ============================================================================
+# place.tcl
+# Scan swap, placement, repair and abstracts of one level
+# ============================================================================
+
+set level $::env(LEVEL)
+set build $::env(BUILD)
+set sdc_file [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "constraints/${level}_func.sdc"}]
+
+source flow/scripts/read_kit.tcl
+
+# Design at the slow corner
+read_kit_liberty SS
+read_hardened_liberty $level SS
+read_db $build/3_pdn.odb
+read_sdc $sdc_file
+source $platform_dir/setRC.tcl
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+
+# Scan flop swap
+set scan_step swap
+source flow/scripts/scan_insert.tcl
+
+# Cell area and free area of the core
+proc free_area {x0 y0 x1 y1} {
+  global block dbu
+  set area [expr {($x1 - $x0) * ($y1 - $y0)}]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set width  [expr {min($x1, [$box xMax] / double($dbu)) - max($x0, [$box xMin] / double($dbu))}]
+    set height [expr {min($y1, [$box yMax] / double($dbu)) - max($y0, [$box yMin] / double($dbu))}]
+    if {$width > 0 && $height > 0} {
+      set area [expr {$area - $width * $height}]
+    }
+  }
+  return $area
+}
+
+proc cell_area {insts} {
+  global dbu
+  set area 0.0
+  foreach inst $insts {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+      set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+    }
+  }
+  return [expr {$area / $dbu / $dbu}]
+}
+
+set core [ord::get_core_area]
+set core_free  [free_area {*}$core]
+set core_cells [cell_area [$block getInsts]]
+set utilization [expr {$core_cells / $core_free}]
+puts [format "Cells %.0f um2 in %.0f um2 free: %.1f%%" $core_cells $core_free [expr {100 * $utilization}]]
+
+# Regions
+# The global placer keeps every other cell out of a fenced region, so only
+# the regions named in fenced_regions become fences, and only where their
+# members fit. The others, which take the port registers and repair
+# buffers, are reported only.
+source flow/$level/regions.tcl
+set region_fill_limit 0.80
+foreach {name box patterns} $placement_regions {
+  if {$name ni $fenced_regions} continue
+  set members {}
+  foreach inst [$block getInsts] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        lappend members $inst
+        break
+      }
+    }
+  }
+  set fill [expr {[cell_area $members] / [free_area {*}$box]}]
+  if {![llength $members] || $fill > $region_fill_limit} {
+    puts [format "Region %s left open: %d members fill %.0f%% of it" $name [llength $members] [expr {100 * $fill}]]
+    continue
+  }
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  lassign $box x0 y0 x1 y1
+  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  puts [format "Region %s fenced: %d members fill %.0f%% of it" $name [llength $members] [expr {100 * $fill}]]
+}
+
+# Global placement
+# The target density sits ten points above the utilization, as the cells
+# fill the banks' channels and leave the rest for repair.
+set density [expr {min(0.95, $utilization + 0.10)}]
+global_placement -timing_driven -routability_driven -density $density
+
+# Scan stitch by location
+set scan_step stitch
+source flow/scripts/scan_insert.tcl
+
+# Repair and legalization
+estimate_parasitics -placement
+repair_design
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+write_db $build/4_place.odb
+
+# Reports
+estimate_parasitics -placement
+set report $build/reports/place.rpt
+report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 1 > $report
+report_checks -path_delay min -digits 1 >> $report
+report_worst_slack -max -digits 1 >> $report
+report_tns -digits 1 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+
+set summary [open $build/reports/place_summary.rpt w]
+puts $summary "Placement of $level"
+puts $summary [format "%-24s %10.1f ps" "Setup WNS (SS)" [sta::worst_slack -max]]
+puts $summary [format "%-24s %10.1f ps" "Setup TNS (SS)" [sta::total_negative_slack -max]]
+set core_cells [cell_area [$block getInsts]]
+puts $summary [format "%-24s %10.1f %%  (%.0f of %.0f um2)" "Utilization, core" \
+  [expr {100 * $core_cells / $core_free}] $core_cells $core_free]
+
+# Utilization by region, cells counted by their centre
+foreach {name box patterns} $placement_regions {
+  lassign $box x0 y0 x1 y1
+  set inside {}
+  set members {}
+  set members_inside {}
+  foreach inst [$block getInsts] {
+    set cell_box [$inst getBBox]
+    set x [expr {([$cell_box xMin] + [$cell_box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$cell_box yMin] + [$cell_box yMax]) / 2.0 / $dbu}]
+    set is_inside [expr {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1}]
+    if {$is_inside} {
+      lappend inside $inst
+    }
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        lappend members $inst
+        if {$is_inside} {
+          lappend members_inside $inst
+        }
+        break
+      }
+    }
+  }
+  set free [free_area $x0 $y0 $x1 $y1]
+  set area [cell_area $inside]
+  puts $summary [format "%-24s %10.1f %%  (%.0f of %.0f um2)" "Utilization, $name" \
+    [expr {100 * $area / $free}] $area $free]
+  if {[llength $members]} {
+    set member_area [cell_area $members]
+    set inside_area [cell_area $members_inside]
+    puts $summary [format "%-24s %10.1f %%  (%.0f of %.0f um2)" "Members inside, $name" \
+      [expr {100 * $inside_area / $member_area}] $inside_area $member_area]
+  }
+}
+
+# Share of SLVT cells, taps left out
+set logic_cells 0
+set slvt_cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
+  incr logic_cells
+  if {[string match *_SL [$master getName]]} {
+    incr slvt_cells
+  }
+}
+puts $summary [format "%-24s %10.1f %%  (%d of %d cells)" "SLVT share" \
+  [expr {100.0 * $slvt_cells / $logic_cells}] $slvt_cells $logic_cells]
+close $summary
+
+# Static drop at the default activity, fed over the supply pins
+set_pdnsim_net_voltage -net VDD -voltage 0.63
+set_pdnsim_net_voltage -net VSS -voltage 0.0
+foreach net {VDD VSS} {
+  analyze_power_grid -net $net -source_type FULL
+}
+
+# Picture of the cells, without the grid
+set ::env(QT_QPA_PLATFORM) offscreen
+save_image -resolution 0.1 -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} $build/reports/place.png
+
+# Routing overflow estimate
+# Partitions route to M6, the top to M7.
+set top_layer [expr {[dict exists $hardened_blocks $level] ? "M7" : "M6"}]
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_global_routing_layer_adjustment M2-$top_layer 0.25
+global_route -allow_congestion -congestion_iterations 10 -verbose -congestion_report_file $build/reports/place_congestion.rpt
+
+# Abstracts of a partition, one corner a session
+if {![dict exists $hardened_blocks $level]} {
+  set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+  foreach corner {SS FF} {
+    set ::env(CORNER) $corner
+    exec openroad -exit -no_init -threads $threads flow/scripts/abstract.tcl \
+      >& $build/reports/abstract_$corner.log
+  }
+}

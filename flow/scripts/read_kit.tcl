@@ -1,0 +1,74 @@
+# ============================================================================
+# read_kit.tcl
+# ASAP7 views of cells and macros for every stage
+# ============================================================================
+
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+
+# Synthesis maps to all three flavours, and the first gives flops and clock buffers
+set vt_flavours {LVT RVT SLVT}
+set macro_masters {fakeram_256x128 fakeram7_64x256}
+
+proc read_kit_lef {} {
+  global platform_dir vt_flavours macro_masters
+  read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+  foreach vt $vt_flavours {
+    set tag [string map {VT ""} $vt]
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+  }
+  foreach macro $macro_masters {
+    read_lef $platform_dir/lef/$macro.lef
+  }
+}
+
+# Cell libraries of one corner, SS or FF, in the releases that the platform uses
+set cell_libraries {
+  AO     211120.lib.gz
+  INVBUF 220122.lib.gz
+  OA     211120.lib.gz
+  SIMPLE 211120.lib.gz
+  SEQ    220123.lib
+}
+
+proc read_kit_liberty {corner} {
+  global platform_dir vt_flavours macro_masters cell_libraries
+  source $platform_dir/liberty_suppressions.tcl
+  set lib_dir $platform_dir/lib/NLDM
+  foreach vt $vt_flavours {
+    dict for {group release} $cell_libraries {
+      read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$release
+    }
+  }
+
+  # The macros ship a typical view only, which the SDC derates
+  foreach macro $macro_masters {
+    read_liberty $lib_dir/$macro.lib
+  }
+}
+
+# Hardened partitions of a level, as abstracts from their own build folders
+set hardened_blocks [dict create bermejo_attn {attn_slice attn_scorer}]
+
+proc hardened_view {partition suffix} {
+  return [file dirname $::env(BUILD)]/$partition/views/$partition$suffix
+}
+
+proc read_hardened_lef {level} {
+  global hardened_blocks
+  if {![dict exists $hardened_blocks $level]} {
+    return
+  }
+  foreach partition [dict get $hardened_blocks $level] {
+    read_lef [hardened_view $partition .lef]
+  }
+}
+
+proc read_hardened_liberty {level corner} {
+  global hardened_blocks
+  if {![dict exists $hardened_blocks $level]} {
+    return
+  }
+  foreach partition [dict get $hardened_blocks $level] {
+    read_liberty [hardened_view $partition _$corner.lib]
+  }
+}
