@@ -10,8 +10,9 @@ LEVEL          ?= attn_slice
 LEVELS          = attn_slice attn_scorer bermejo_attn
 PARTITIONS      = attn_slice attn_scorer
 BENCH_LEVELS    = attn_scorer bermejo_attn
-MAIN_PARTITION  = attn_scorer
+MAIN_PARTITION  = attn_slice
 THREADS        ?= 4
+JOBS           ?= 4
 
 FLOW_HOME ?= /opt/orfs/flow
 BUILD      = build/$(LEVEL)
@@ -20,7 +21,7 @@ STAMPS     = $(BUILD)/stamps
 # The stage scripts find their level and folder here
 export LEVEL BUILD THREADS
 
-.PHONY: synth floorplan pdn place all-place early bench test clean
+.PHONY: synth floorplan pdn place all-place early bench mutants check-placed check-faults test clean
 
 # ============================================================================
 # Content stamps
@@ -79,9 +80,14 @@ $(STAMPS)/synth.$(synth_key):
 # Floorplan, power grid and placement
 # ============================================================================
 
-floorplan_key := $(call hash,flow/scripts/floorplan.tcl $(level_scripts) constraints/$(LEVEL)_func.sdc,$(synth_key))
+# The top reads its partitions' views, so their content is part of its key
+views_attn_slice   =
+views_attn_scorer  =
+views_bermejo_attn = $(wildcard $(foreach partition,$(PARTITIONS),build/$(partition)/views/$(partition).lef build/$(partition)/views/$(partition)_*.lib))
+
+floorplan_key := $(call hash,flow/scripts/read_kit.tcl flow/scripts/floorplan.tcl $(level_scripts) constraints/$(LEVEL)_func.sdc $(views_$(LEVEL)),$(synth_key))
 pdn_key       := $(call hash,flow/scripts/pdn.tcl $(level_scripts),$(floorplan_key))
-place_key     := $(call hash,flow/scripts/place.tcl flow/scripts/scan_insert.tcl $(level_scripts) $(wildcard constraints/$(LEVEL)_*.sdc),$(pdn_key))
+place_key     := $(call hash,flow/scripts/place.tcl flow/scripts/scan_insert.tcl flow/scripts/abstract.tcl $(level_scripts) $(wildcard constraints/$(LEVEL)_*.sdc),$(pdn_key))
 
 define run_stage
 	mkdir -p $(BUILD)/logs $(STAMPS)
@@ -117,10 +123,34 @@ early: synth
 	signoff run signoff/$(LEVEL).toml --early $(early_input)
 
 bench:
-	for level in $(BENCH_LEVELS); do signoff run signoff/$$level.toml --only lock,design,bench; done
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --only lock,design,bench -j $(JOBS) --out build/signoff/$$level.bench; \
+	done
 
-test: bench
-	$(MAKE) place LEVEL=$(MAIN_PARTITION)
+# Mutants and coverage of the levels whose bench drives their own ports
+mutants:
+	for level in $(BENCH_LEVELS); do \
+	  signoff run signoff/$$level.toml --only coverage,mutants -j $(JOBS) --out build/signoff/$$level.mutants; \
+	done
+
+# Placed design against the floorplan and scan targets
+check-placed: place
+	LEVEL=$(LEVEL) ODB=$(BUILD)/4_place.odb openroad -exit -no_init flow/checks/placed_checks.tcl \
+	  2>&1 | tee $(BUILD)/reports/placed_checks.log | grep -E "^(MISS|PLACED|utilization|chain|scan)"
+
+# The same check on a copy with a turned macro, a moved port and a cut chain
+check-faults: place
+	LEVEL=$(LEVEL) ODB=$(BUILD)/4_place.odb BAD=$(BUILD)/bad_place.odb \
+	  openroad -exit -no_init flow/checks/bad_layout.tcl > $(BUILD)/logs/bad_layout.log 2>&1
+	! LEVEL=$(LEVEL) ODB=$(BUILD)/bad_place.odb openroad -exit -no_init flow/checks/placed_checks.tcl \
+	  > $(BUILD)/logs/bad_checks.log 2>&1
+	grep -q "MISS macro .* is MX, planned" $(BUILD)/logs/bad_checks.log
+	grep -q "MISS port .* is not on the" $(BUILD)/logs/bad_checks.log
+	grep -q "MISS chain .* does not reach" $(BUILD)/logs/bad_checks.log
+	@echo "placed checks fail on the faulty copy, as they must"
+
+test: bench mutants
+	$(MAKE) check-placed check-faults LEVEL=$(MAIN_PARTITION)
 	for level in $(LEVELS); do $(MAKE) early LEVEL=$$level; done
 
 clean:

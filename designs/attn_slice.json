@@ -46,7 +46,8 @@
   "spec": "doc/specification.rst",
   "model": "model/attn_model_pkg.sv",
   "macros": [
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "fakeram7_64x256"
   ],
   "platform": "asap7",
   "flow": {

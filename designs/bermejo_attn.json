@@ -57,6 +57,8 @@
   "spec": "doc/specification.rst",
   "model": "model/attn_model_pkg.sv",
   "macros": [
+    "attn_slice",
+    "attn_scorer",
     "fakeram_256x128",
     "fakeram7_64x256"
   ],

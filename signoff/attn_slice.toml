@@ -14,6 +14,11 @@ gds   = "build/attn_slice/6_final.gds"
 [[macro]]
 name = "fakeram_256x128"
 
+# The scorer's summary macro, for the top bench that tests the slice in place
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["tb/macros/fakeram7_64x256.sv"]
+
 # Modes
 [[mode]]
 name = "func"

@@ -3,14 +3,16 @@
 # Block scorer outline, summary macros and pins
 # ============================================================================
 
-# Outline, from the fakeram7_64x256 macro of 33.25 x 46.80 um
-#   width   4 x 33.25 + 2 x 58.98 region + 20.97 loop column = 271.94 (5036 sites)
-#   height  46.80 macro row + 6.64 south band + two edge rows = 54.00 (200 rows)
-#   free    14,538 core - 6,224 macros = 8,314 um2, 3,991 um2 of cells at 48%
+# Outline, from 8,780 um2 of cells after the scan swap at 48% utilization
+#   cells   7,650 um2 synthesized, 8,780 um2 with scan flops
+#   free    8,780 / 0.48 = 18,290 um2, plus 6,224 um2 of macros = 24,500 um2
+#   width   4 x 33.25 + 93.49 region A + 21.07 loop column + 93.43 region B = 341.01 (6315 sites)
+#   height  46.80 macro row + 24.98 foot band + two edge rows = 72.36 (268 rows)
+#   free    24,491 core - 6,224 macros = 18,267 um2, 8,780 um2 of cells at 48%
 # The core stops one row short of the south and north edges, so that the
 # outer rails keep their vias and the M5 straps end clear of the pins.
-set die_width  271.944
-set die_height 54.000
+set die_width  341.010
+set die_height 72.360
 initialize_floorplan -die_area "0 0 $die_width $die_height" \
   -core_area "0 0.270 $die_width [expr {$die_height - 0.270}]" \
   -site asap7sc7p5t
@@ -20,12 +22,12 @@ source $platform_dir/openRoad/make_tracks.tcl
 # The even and odd pairs face their pin edges across regions A and B, and
 # the loop column stands between the backs of the inner two. Origins are on
 # the site grid in x and on the M4 track pitch in y.
-set macro_y 6.912
+set macro_y 25.248
 set macro_columns {
   cmax_even {0.000   MY}
-  cmin_even {92.232  R0}
-  cmax_odd  {146.448 MY}
-  cmin_odd  {238.680 R0}
+  cmin_even {126.738 R0}
+  cmax_odd  {181.062 MY}
+  cmin_odd  {307.746 R0}
 }
 foreach inst [get_cells -hierarchical -filter "ref_name == fakeram7_64x256" *] {
   set name [get_full_name $inst]
@@ -52,8 +54,8 @@ foreach port [get_ports *] {
 }
 set narrow_ports [lsort -dictionary $narrow_ports]
 set half [expr {[llength $narrow_ports] / 2}]
-spread_pins [bus_bits qry_data 0 127]  M5 south  34.00  91.50
-spread_pins [lrange $narrow_ports 0 [expr {$half - 1}]] M5 south 116.00 135.70
-spread_pins core_clk                   M5 south 135.70 136.24
-spread_pins [lrange $narrow_ports $half end] M5 south 136.24 156.00
-spread_pins [bus_bits sum_data 0 127]  M5 south 180.50 238.00
+spread_pins [bus_bits qry_data 0 127]  M5 south  36.00 124.00
+spread_pins [lrange $narrow_ports 0 [expr {$half - 1}]] M5 south 150.50 170.25
+spread_pins core_clk                   M5 south 170.25 170.79
+spread_pins [lrange $narrow_ports $half end] M5 south 170.79 190.50
+spread_pins [bus_bits sum_data 0 127]  M5 south 216.00 305.00

@@ -3,13 +3,14 @@
 # KV slice outline, banks and pins
 # ============================================================================
 
-# Outline, from the fakeram_256x128 bank of 16.72 x 84.00 um
-#   width   2 x (2 x 16.72 + 14.60 logic region) = 96.08, rounded to 1780 sites = 96.12
+# Outline, from 4,700 um2 of cells after the scan swap at 56% utilization
+#   cells   4,270 um2 synthesized (37,305 cells), 4,700 um2 with scan flops
+#   width   2 x (2 x 16.72 bank + 20.00 logic region) = 106.88, rounded to 1980 sites = 106.92
 #   height  0.29 + 84.00 value row + 84.00 key row + 15.85 north band = 184.14
-#   free    17,648 core - 11,236 banks = 6,412 um2, 3,591 um2 of cells at 56%
+#   free    19,631 core - 11,236 banks = 8,395 um2, 4,700 um2 of cells at 56%
 # The core stops one row short of the south and north edges, so that the
 # outer rails keep their vias and the M5 straps end clear of the pins.
-set die_width  96.120
+set die_width  106.920
 set die_height 184.140
 initialize_floorplan -die_area "0 0 $die_width $die_height" \
   -core_area "0 0.270 $die_width [expr {$die_height - 0.270}]" \
@@ -22,9 +23,9 @@ source $platform_dir/openRoad/make_tracks.tcl
 # in y, so that the bank pins sit on M4 tracks.
 set bank_columns {
   0 {0.000  MY}
-  1 {31.320 R0}
-  2 {48.060 MY}
-  3 {79.380 R0}
+  1 {36.720 R0}
+  2 {53.460 MY}
+  3 {90.180 R0}
 }
 set bank_rows {
   val 0.288
@@ -54,10 +55,10 @@ foreach port [get_ports *] {
 }
 set narrow_ports [lsort -dictionary $narrow_ports]
 set half [expr {[llength $narrow_ports] / 2}]
-spread_pins [bus_bits wr_data 0 63]       M5 north  0.50 20.00
-spread_pins [bus_bits qry_data 0 63]      M5 north 20.00 35.50
-spread_pins [lrange $narrow_ports 0 [expr {$half - 1}]] M5 north 35.50 47.80
-spread_pins core_clk                      M5 north 47.80 48.30
-spread_pins [lrange $narrow_ports $half end] M5 north 48.30 60.50
-spread_pins [bus_bits qry_data 64 127]    M5 north 60.50 76.00
-spread_pins [bus_bits wr_data 64 127]     M5 north 76.00 95.60
+spread_pins [bus_bits wr_data 0 63]       M5 north   0.50  24.00
+spread_pins [bus_bits qry_data 0 63]      M5 north  24.00  41.00
+spread_pins [lrange $narrow_ports 0 [expr {$half - 1}]] M5 north 41.00 53.20
+spread_pins core_clk                      M5 north  53.20  53.72
+spread_pins [lrange $narrow_ports $half end] M5 north 53.72 65.90
+spread_pins [bus_bits qry_data 64 127]    M5 north  65.90  82.90
+spread_pins [bus_bits wr_data 64 127]     M5 north  82.90 106.40

@@ -22,7 +22,8 @@ estimate_parasitics -placement
 # The clock port has no driving cell in the SDC, and the source latency is
 # the top's, so neither enters the view's arcs.
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name ${level}_$corner $build/views/${level}_$corner.lib
+set view_name ${level}_[dict get $view_corner_names $corner]
+write_timing_model -library_name $view_name $build/views/$view_name.lib
 
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $build/views/$level.lef

@@ -5,6 +5,7 @@
 
 set level $::env(LEVEL)
 set build $::env(BUILD)
+set start_time [clock seconds]
 set sdc_file [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "constraints/${level}_func.sdc"}]
 
 source flow/scripts/read_kit.tcl
@@ -60,13 +61,14 @@ puts [format "Cells %.0f um2 in %.0f um2 free: %.1f%%" $core_cells $core_free [e
 
 # Regions
 # The global placer keeps every other cell out of a fenced region, so only
-# the regions named in fenced_regions become fences, and only where their
-# members fit. The others, which take the port registers and repair
-# buffers, are reported only.
+# the regions given a fence box in fenced_regions become fences, and only
+# where their members fit. The others, which take the port registers and
+# repair buffers, are reported only.
 source flow/$level/regions.tcl
 set region_fill_limit 0.80
 foreach {name box patterns} $placement_regions {
-  if {$name ni $fenced_regions} continue
+  if {![dict exists $fenced_regions $name]} continue
+  set fence [dict get $fenced_regions $name]
   set members {}
   foreach inst [$block getInsts] {
     foreach pattern $patterns {
@@ -76,14 +78,14 @@ foreach {name box patterns} $placement_regions {
       }
     }
   }
-  set fill [expr {[cell_area $members] / [free_area {*}$box]}]
+  set fill [expr {[cell_area $members] / [free_area {*}$fence]}]
   if {![llength $members] || $fill > $region_fill_limit} {
     puts [format "Region %s left open: %d members fill %.0f%% of it" $name [llength $members] [expr {100 * $fill}]]
     continue
   }
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
-  lassign $box x0 y0 x1 y1
+  lassign $fence x0 y0 x1 y1
   odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
     [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
   set group [odb::dbGroup_create $region $name]
@@ -103,9 +105,20 @@ global_placement -timing_driven -routability_driven -density $density
 set scan_step stitch
 source flow/scripts/scan_insert.tcl
 
-# Repair and legalization
+# Repair
+# SLVT cells are left to timing repair, which swaps only cells on failing
+# paths, and the share is checked against the limit of 35% below.
+set setup_margin 10
 estimate_parasitics -placement
+
+# The functional constraints hold scan_en at 0, and repair_design skips a
+# constant net, so the enable is freed while the design is repaired.
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin $setup_margin
+
+# Legalization
 detailed_placement
 optimize_mirroring
 check_placement -verbose
@@ -166,6 +179,7 @@ foreach {name box patterns} $placement_regions {
 }
 
 # Share of SLVT cells, taps left out
+set slvt_limit 35.0
 set logic_cells 0
 set slvt_cells 0
 foreach inst [$block getInsts] {
@@ -176,8 +190,13 @@ foreach inst [$block getInsts] {
     incr slvt_cells
   }
 }
-puts $summary [format "%-24s %10.1f %%  (%d of %d cells)" "SLVT share" \
-  [expr {100.0 * $slvt_cells / $logic_cells}] $slvt_cells $logic_cells]
+set slvt_share [expr {100.0 * $slvt_cells / $logic_cells}]
+puts $summary [format "%-24s %10.1f %%  (%d of %d cells, limit %.0f%%)" "SLVT share" \
+  $slvt_share $slvt_cells $logic_cells $slvt_limit]
+if {$slvt_share > $slvt_limit} {
+  puts "SLVT share [format %.1f $slvt_share]% is over the limit of $slvt_limit%"
+}
+puts $summary [format "%-24s %10d s" "Run time to here" [expr {[clock seconds] - $start_time}]]
 close $summary
 
 # Static drop at the default activity, fed over the supply pins
@@ -199,10 +218,52 @@ set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_global_routing_layer_adjustment M2-$top_layer 0.25
 global_route -allow_congestion -congestion_iterations 10 -verbose -congestion_report_file $build/reports/place_congestion.rpt
 
+# Wires across the level's cuts
+# A vertical cut over a stretch of y counts the global-route guides of the
+# horizontal layers that span it, against the tracks of those layers there.
+if {[info exists routing_cuts]} {
+  set summary [open $build/reports/place_summary.rpt a]
+  foreach {name x y0 y1} $routing_cuts {
+    set cut_x [expr {round($x * $dbu)}]
+    set cut_y0 [expr {round($y0 * $dbu)}]
+    set cut_y1 [expr {round($y1 * $dbu)}]
+    set wires [dict create]
+    foreach net [$block getNets] {
+      foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        set layer [$guide getLayer]
+        if {[$layer getDirection] ne "HORIZONTAL"} continue
+        if {[$box xMin] < $cut_x && [$box xMax] > $cut_x && [$box yMax] > $cut_y0 && [$box yMin] < $cut_y1} {
+          dict incr wires [$layer getName]
+        }
+      }
+    }
+    set total_wires 0
+    set total_tracks 0
+    foreach layer [[ord::get_db_tech] getLayers] {
+      if {[$layer getType] ne "ROUTING" || [$layer getDirection] ne "HORIZONTAL"} continue
+      set grid [$block findTrackGrid $layer]
+      if {$grid eq "NULL" || ![dict exists $wires [$layer getName]]} continue
+      set tracks 0
+      foreach track_y [$grid getGridY] {
+        if {$track_y > $cut_y0 && $track_y < $cut_y1} { incr tracks }
+      }
+      set used [dict get $wires [$layer getName]]
+      incr total_wires $used
+      incr total_tracks $tracks
+      puts $summary [format "%-24s %10d wires on %d tracks, %.0f%%" "Cut $name, [$layer getName]" \
+        $used $tracks [expr {100.0 * $used / max(1, $tracks)}]]
+    }
+    puts $summary [format "%-24s %10d wires on %d tracks, %.0f%%" "Cut $name" \
+      $total_wires $total_tracks [expr {100.0 * $total_wires / max(1, $total_tracks)}]]
+  }
+  close $summary
+}
+
 # Abstracts of a partition, one corner a session
 if {![dict exists $hardened_blocks $level]} {
   set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
-  foreach corner {SS FF} {
+  foreach corner {SS FF TT} {
     set ::env(CORNER) $corner
     exec openroad -exit -no_init -threads $threads flow/scripts/abstract.tcl \
       >& $build/reports/abstract_$corner.log

@@ -21,7 +21,7 @@ proc read_kit_lef {} {
   }
 }
 
-# Cell libraries of one corner, SS or FF, in the releases that the platform uses
+# Cell libraries of one corner, SS, FF or TT, in the releases that the platform uses
 set cell_libraries {
   AO     211120.lib.gz
   INVBUF 220122.lib.gz
@@ -49,6 +49,9 @@ proc read_kit_liberty {corner} {
 # Hardened partitions of a level, as abstracts from their own build folders
 set hardened_blocks [dict create bermejo_attn {attn_slice attn_scorer}]
 
+# Timing views are named by corner as the sign-off configuration reads them
+set view_corner_names {SS slow FF fast TT typical}
+
 proc hardened_view {partition suffix} {
   return [file dirname $::env(BUILD)]/$partition/views/$partition$suffix
 }
@@ -64,11 +67,11 @@ proc read_hardened_lef {level} {
 }
 
 proc read_hardened_liberty {level corner} {
-  global hardened_blocks
+  global hardened_blocks view_corner_names
   if {![dict exists $hardened_blocks $level]} {
     return
   }
   foreach partition [dict get $hardened_blocks $level] {
-    read_liberty [hardened_view $partition _$corner.lib]
+    read_liberty [hardened_view $partition _[dict get $view_corner_names $corner].lib]
   }
 }

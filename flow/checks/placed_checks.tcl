@@ -1,0 +1,246 @@
+# ============================================================================
+# placed_checks.tcl
+# Placed design against the floorplan and scan targets
+# ============================================================================
+
+# Run as: openroad -exit -no_init placed_checks.tcl with LEVEL and ODB set.
+# Every miss is printed and the script exits with an error at the end.
+
+set level $::env(LEVEL)
+set odb   $::env(ODB)
+source flow/checks/targets.tcl
+source flow/scripts/read_kit.tcl
+
+read_kit_lef
+read_hardened_lef $level
+read_db $odb
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+set misses 0
+
+proc miss {text} {
+  global misses
+  puts "MISS $text"
+  incr misses
+}
+
+proc um {value} {
+  global dbu
+  return [expr {$value / double($dbu)}]
+}
+
+set die  [$block getDieArea]
+set core [$block getCoreArea]
+set tech [ord::get_db_tech]
+set layer_number {}
+foreach layer [$tech getLayers] {
+  if {[$layer getType] eq "ROUTING"} {
+    dict set layer_number [$layer getName] [$layer getRoutingLevel]
+  }
+}
+
+# Utilization
+set target [dict get $utilization_target $level]
+if {[llength $target]} {
+  lassign $target goal below above
+  set free [expr {[um [$core dx]] * [um [$core dy]]}]
+  set cells 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set box [$inst getBBox]
+    set area [expr {[um [$box getDX]] * [um [$box getDY]]}]
+    if {[$master isBlock]} {
+      set free [expr {$free - $area}]
+    } elseif {![$master isFiller]} {
+      set cells [expr {$cells + $area}]
+    }
+  }
+  set utilization [expr {100.0 * $cells / $free}]
+  puts [format "utilization %.1f%% against %d%%" $utilization $goal]
+  if {$utilization < $goal + $below || $utilization > $goal + $above} {
+    miss [format "utilization %.1f%% outside %d to %d%%" $utilization [expr {$goal + $below}] [expr {$goal + $above}]]
+  }
+}
+
+# Macro orientation and keep-outs
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+set planned [dict get $macro_orientation $level]
+if {[llength $macros] != [llength $planned] / 2} {
+  miss "[llength $macros] macros placed, [expr {[llength $planned] / 2}] planned"
+}
+foreach inst $macros {
+  set name [$inst getName]
+  set found ""
+  foreach {pattern orientation} $planned {
+    if {[string match $pattern $name]} {
+      set found $orientation
+      break
+    }
+  }
+  if {$found eq ""} {
+    miss "macro $name is not in the plan"
+  } elseif {[$inst getOrient] ne $found} {
+    miss "macro $name is [$inst getOrient], planned $found"
+  }
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    miss "macro $name is [$inst getPlacementStatus], not fixed"
+  }
+}
+set keepout [expr {round($macro_keepout * $dbu)}]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP}} continue
+  set box [$inst getBBox]
+  foreach macro $macros {
+    set edge [$macro getBBox]
+    if {[$box xMax] > [$edge xMin] - $keepout && [$box xMin] < [$edge xMax] + $keepout &&
+        [$box yMax] > [$edge yMin] - $keepout && [$box yMin] < [$edge yMax] + $keepout} {
+      miss "cell [$inst getName] inside the keep-out of [$macro getName]"
+    }
+  }
+}
+
+# Channels between partitions and to the die edge
+if {$level eq "bermejo_attn"} {
+  foreach inst $macros {
+    set box [$inst getBBox]
+    set gaps {}
+    lappend gaps [um [expr {[$box xMin] - [$die xMin]}]] [um [expr {[$die xMax] - [$box xMax]}]]
+    lappend gaps [um [expr {[$box yMin] - [$die yMin]}]] [um [expr {[$die yMax] - [$box yMax]}]]
+    foreach other $macros {
+      if {$other eq $inst} continue
+      set next [$other getBBox]
+      if {[$next yMin] < [$box yMax] && [$next yMax] > [$box yMin] && [$next xMin] >= [$box xMax]} {
+        lappend gaps [um [expr {[$next xMin] - [$box xMax]}]]
+      }
+    }
+    foreach gap $gaps {
+      if {$gap > $channel_limit && $gap < 20.0} {
+        miss [format "channel of %.2f um beside [$inst getName]" $gap]
+      }
+    }
+  }
+}
+
+# Pin sides and layers
+set limit [dict get $layer_number [dict get $top_layer $level]]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set name [$bterm getName]
+  set want {}
+  foreach {pattern side} [dict get $pin_sides $level] {
+    if {[string match $pattern $name]} {
+      set want $side
+      break
+    }
+  }
+  if {![llength $want]} {
+    miss "port $name has no planned side"
+    continue
+  }
+  lassign $want edge layers
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      set at [dict create west [expr {[$box xMin] == [$die xMin]}] east [expr {[$box xMax] == [$die xMax]}] \
+        south [expr {[$box yMin] == [$die yMin]}] north [expr {[$box yMax] == [$die yMax]}]]
+      if {![dict get $at $edge]} {
+        miss "port $name is not on the $edge edge"
+      }
+      if {$layer ni $layers} {
+        miss "port $name is on $layer, planned $layers"
+      }
+    }
+  }
+}
+
+# Supply straps end on the level's top layer
+set highest 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} continue
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      set layer [$box getTechLayer]
+      if {$layer ne "NULL" && [$layer getType] eq "ROUTING"} {
+        set highest [expr {max($highest, [$layer getRoutingLevel])}]
+      }
+    }
+  }
+}
+if {$highest != $limit} {
+  miss "supply straps reach routing level $highest, planned [dict get $top_layer $level]"
+}
+
+# Scan chains, followed from each scan_in through buffers and partitions
+proc next_on_chain {net} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    set master [$inst getMaster]
+    if {[$iterm isOutputSignal]} continue
+    if {$pin eq "SI"} {
+      return [[$inst findITerm QN] getNet]
+    }
+    if {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+      return [[$inst findITerm Y] getNet]
+    }
+    if {[$master isBlock] && [regexp {^scan_in\[([0-9]+)\]$} $pin -> index]} {
+      return [[$inst findITerm "scan_out\[$index\]"] getNet]
+    }
+  }
+  return ""
+}
+
+set chained 0
+for {set i 0} {$i < [dict get $scan_chains $level]} {incr i} {
+  set port [$block findBTerm "scan_in\[$i\]"]
+  if {$port eq "NULL"} {
+    miss "no port scan_in\[$i\]"
+    continue
+  }
+  set net [$port getNet]
+  set length 0
+  set ended 0
+  while {$net ne "" && $net ne "NULL" && $length < 100000} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq "scan_out\[$i\]"} {
+        set ended 1
+      }
+    }
+    if {$ended} break
+    set net [next_on_chain $net]
+    incr length
+  }
+  if {!$ended} {
+    miss "chain $i does not reach scan_out\[$i\]"
+  }
+  puts "chain $i: $length steps"
+}
+set scan_flops 0
+set plain_flops 0
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[string match SDFH* $name]} {
+    incr scan_flops
+    if {[[$inst findITerm SI] getNet] eq "NULL"} {
+      miss "scan flop [$inst getName] has no scan input"
+    }
+  } elseif {[regexp {^DFFHQN|^DFFHQx} $name]} {
+    incr plain_flops
+  }
+}
+puts "scan flops $scan_flops, plain flops $plain_flops"
+if {$plain_flops} {
+  miss "$plain_flops plain flops left out of scan"
+}
+
+if {$misses} {
+  puts "PLACED CHECKS FAIL: $misses misses"
+  exit 1
+}
+puts "PLACED CHECKS PASS"
