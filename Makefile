@@ -112,6 +112,8 @@ $(STAMPS)/place.$(place_key): $(STAMPS)/pdn.$(pdn_key)
 all-place:
 	for level in $(PARTITIONS); do $(MAKE) place LEVEL=$$level; done
 
+include flow/make/backend.mk
+
 # ============================================================================
 # Checks
 # ============================================================================

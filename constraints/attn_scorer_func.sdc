@@ -36,10 +36,15 @@ set_case_analysis 0 [get_ports scan_en]
 # Ports
 # ----------------------------------------------------------------------------
 
-# The clock port gets no driving cell, so that the block's timing views leave it out
 set data_inputs [all_inputs -no_clocks]
 
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $data_inputs
+# The timing views are written with no driving cell on the clock port, which
+# write_timing_model would otherwise count into every arc.
+if {[info exists ::views_without_clock_driver]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $data_inputs
+} else {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # Every port is registered next to its pin, and the top owns 60% of the period

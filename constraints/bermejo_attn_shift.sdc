@@ -71,6 +71,9 @@ set_output_delay {*}$ring_outside -min 0    [get_ports {ring_out scan_out[8]}]
 # Asynchronous resets
 # ----------------------------------------------------------------------------
 
+# Crossings keep the functional bound of one core period in shift mode too
+set crossing_bound 1071
+
 # Each reset reaches only its own synchronizer, which asserts at once and
 # releases on its clock. The input delay only names the reset's clock. The
 # bound of one core period replaces it and keeps the reset's wire short.
@@ -78,13 +81,13 @@ set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
 set_input_delay {*}$ring_outside 0 [get_ports ring_rst_n]
 
 # core_rst_n into the core reset synchronizer
-set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports core_rst_n]
 
 # The synchronizer's release needs no hold relation with the raw reset
 set_false_path -hold -from [get_ports core_rst_n]
 
 # ring_rst_n into the ring reset synchronizer
-set_max_delay $core_period -ignore_clock_latency -from [get_ports ring_rst_n]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports ring_rst_n]
 
 # The synchronizer's release needs no hold relation with the raw reset
 set_false_path -hold -from [get_ports ring_rst_n]
@@ -107,25 +110,25 @@ set core_acknowledge    [get_cells u_config_receiver/acknowledge*]
 set core_reload         [get_cells u_config_receiver/reload*]
 
 # Request into the core synchronizer
-set_max_delay $core_period -ignore_clock_latency -from $ring_request -to $core_request_in
+set_max_delay $crossing_bound -ignore_clock_latency -from $ring_request -to $core_request_in
 
 # The synchronizer resolves the request, so it has no hold relation
 set_false_path -hold -from $ring_request -to $core_request_in
 
 # Shadow into the pending register, stable while the request is high
-set_max_delay $core_period -ignore_clock_latency -from $ring_shadow -to $core_pending
+set_max_delay $crossing_bound -ignore_clock_latency -from $ring_shadow -to $core_pending
 
 # The shadow is captured only while it is held, so it has no hold relation
 set_false_path -hold -from $ring_shadow -to $core_pending
 
 # Acknowledge into the ring synchronizer
-set_max_delay $core_period -ignore_clock_latency -from $core_acknowledge -to $ring_acknowledge_in
+set_max_delay $crossing_bound -ignore_clock_latency -from $core_acknowledge -to $ring_acknowledge_in
 
 # The synchronizer resolves the acknowledge, so it has no hold relation
 set_false_path -hold -from $core_acknowledge -to $ring_acknowledge_in
 
 # Reload request into the ring synchronizer
-set_max_delay $core_period -ignore_clock_latency -from $core_reload -to $ring_reload_in
+set_max_delay $crossing_bound -ignore_clock_latency -from $core_reload -to $ring_reload_in
 
 # The synchronizer resolves the reload request, so it has no hold relation
 set_false_path -hold -from $core_reload -to $ring_reload_in

@@ -42,6 +42,13 @@ sdc  = ["constraints/bermejo_attn_func.sdc"]
 name = "shift"
 sdc  = ["constraints/bermejo_attn_shift.sdc"]
 
+# Scan ports in functional mode: the partitions' budget of 60% of the period
+[[timing.port]]
+name      = ["scan_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.643]
+output_ns = [0.0, 0.643]
+
 # Scan
 [[inserted]]
 hold   = { scan_en = 0 }

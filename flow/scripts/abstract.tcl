@@ -15,6 +15,7 @@ source flow/scripts/read_kit.tcl
 # at the fast corner too, so each session loads one corner only.
 read_kit_liberty $corner
 read_db $build/4_place.odb
+set ::views_without_clock_driver 1
 read_sdc $sdc_file
 source $platform_dir/setRC.tcl
 estimate_parasitics -placement
