@@ -397,32 +397,35 @@ The floorplan follows the data flow. The four slices stand along the south
 edge of the die, west to east, a top band runs the full width above them and
 the scorer takes the north-west corner above the band. The region east of
 the scorer holds the refill and summary logic under the north-edge refill
-pins and the result link at the east edge. The sizes below derive from the
-macros and the utilization targets. Utilization is standard-cell area over
-core area less macro area.
+pins and the result link at the east edge. Each outline derives from the
+macros and from the synthesized cell area, after the scan swap, at the
+utilization target. Utilization is standard-cell area over core area less
+macro area. The sizes are listed below.
 
-================== ================= ==================================================
-Item               Size (um)         Derivation
-================== ================= ==================================================
-Slice              96.08 x 184       Two rows of four macros, 2 x (2 x 16.72 + 14.6)
-                                     wide, 2 x 84 + 16 high
-Scorer             272 x 54          4 x 33.25 + 2 x 59 + 20 wide, 46.8 + 7.2 high
-Top band           392 x 34          Height set by the wires that cross it
-East region        118 x 54          Die width less scorer and channel
-Die                392 x 272         184 + 34 + 54 high, ratio 1.44
-================== ================= ==================================================
+============ ================ ==================================================
+Item         Size (um)        Derivation
+============ ================ ==================================================
+Slice        106.92 x 184.14  2 x (2 x 16.72 + 20.0) wide, 2 x 84 + 16 high,
+                              about 4,700 um2 of cells in 8,395 um2 at 56%
+Scorer       341.01 x 72.36   4 x 33.25 + 2 x 93.5 + 21.1 wide, 46.8 + 25 high,
+                              about 8,780 um2 of cells in 18,267 um2 at 48%
+Top band     435.24 x 34.02   height set by the wires that cross it
+East region  94.23 x 72.36    die width less scorer and channel
+Die          435.24 x 291.06  184.14 + 34.02 + 72.36 high, ratio 1.50
+============ ================ ==================================================
 
-The slice's free area is 17,679 less 11,236 for macros, 6,443 um2, which
-holds 3,608 um2 of cells at 56%. The scorer's free area is 14,688 less 6,224,
-8,464 um2, which holds 4,062 um2 at 48%. Channels between partitions, and
-between a partition and the die edge, are at most 10 um wide.
+The slices stand at a pitch of 108.864 um, 1.94 um apart. Channels between
+partitions, and between a partition and the die edge, are at most 10 um
+wide. The first outlines were sized from the cell estimates (slice 96.1 x
+184.1, scorer 272 x 54, die 392 x 272); the slice and the scorer came to 1.8
+and 2.6 times their estimated cells, and the scorer's cells did not fit.
 
 6.2 Slice
 ---------
 
 The key banks form the north row and the value banks the south row. In each
 row the macros are paired pin edge to pin edge (bank 0 MY, bank 1 R0, bank 2
-MY, bank 3 R0) across a logic region 14.6 um wide, and the two pairs stand
+MY, bank 3 R0) across a logic region 20 um wide, and the two pairs stand
 back to back in the middle, flush with the slice's sides. The west region
 serves banks 0 and 1 and the score and accumulate lanes of local dimensions
 0 to 7, the east region banks 2 and 3 and dimensions 8 to 15. A 16 um north
@@ -434,12 +437,13 @@ every slice pin is on the north edge on M5.
 
 The four macros stand along the north edge in the order ``u_cmax_even``
 (MY), region A, ``u_cmin_even`` (R0), the loop column, ``u_cmax_odd`` (MY),
-region B, ``u_cmin_odd`` (R0). Regions A and B hold the bound trees of the
-even and odd block, so that 512 read bits enter each region from both sides.
-The loop column, 20 um wide between the backs of the two inner macros, holds
-the threshold loop, the queue, the issue stage, the spare cells and the
-narrow port registers. The ``sum_`` and ``qry_`` registers sit at the foot of
-regions A and B next to the south-edge pins.
+region B, ``u_cmin_odd`` (R0). Regions A and B, 93.5 um wide, hold the bound
+trees of the even and odd block, so that 512 read bits enter each region
+from both sides. The loop column, 21 um wide between the backs of the two
+inner macros, holds the threshold loop, the queue, the issue stage, the
+spare cells and the narrow port registers. A foot band 25 um high runs below
+the macros, with the ``sum_`` and ``qry_`` registers at the foot of regions A
+and B next to the south-edge pins.
 
 6.4 Layers and power
 --------------------

@@ -7,7 +7,7 @@
 #   cells   7,650 um2 synthesized, 8,780 um2 with scan flops
 #   free    8,780 / 0.48 = 18,290 um2, plus 6,224 um2 of macros = 24,500 um2
 #   width   4 x 33.25 + 93.49 region A + 21.07 loop column + 93.43 region B = 341.01 (6315 sites)
-#   height  46.80 macro row + 24.98 foot band + two edge rows = 72.36 (268 rows)
+#   height  0.27 + 24.98 foot band + 46.80 macro row + 0.31 = 72.36 (268 rows)
 #   free    24,491 core - 6,224 macros = 18,267 um2, 8,780 um2 of cells at 48%
 # The core stops one row short of the south and north edges, so that the
 # outer rails keep their vias and the M5 straps end clear of the pins.

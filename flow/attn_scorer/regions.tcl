@@ -12,14 +12,13 @@ set placement_regions {
   region_a    { 33.250  25.248 126.738 72.090}  {g_lane*0*.u_bound/*}
   loop_column {159.988  25.248 181.062 72.090}  {u_threshold/* u_queue/* u_issue/* u_flags/*}
   region_b    {214.312  25.248 307.746 72.090}  {g_lane*1*.u_bound/*}
-  foot_band   {  0.000   0.270 341.010 25.248}  {u_query/* u_read/* u_buffer/*}
+  foot_band   {  0.000   0.270 341.010 25.248}  {u_query/* u_buffer/*}
 }
 
-# Fence boxes, x0 y0 x1 y1 in um
-# The bound trees are fenced between the macros that feed them and reach
-# halfway down the foot band for their overflow. The lower half of the foot
-# band stays open for the port registers and repair buffers.
-set fenced_regions {
-  region_a    { 33.250  12.960 126.738 72.090}
-  region_b    {214.312  12.960 307.746 72.090}
-}
+# The bound trees are not fenced. The global placer spreads the other cells
+# over the fences too, and with regions A and B fenced the legalizer could
+# not move the summary read registers and repair buffers out of them
+# (DPL-0036), nor place every tree cell once those joined the fences
+# (DPL-0017). The trees are left to the timing-driven placer and reported
+# by region.
+set fenced_regions {}

@@ -177,21 +177,42 @@ if {$highest != $limit} {
 }
 
 # Scan chains, followed from each scan_in through buffers and partitions
-proc next_on_chain {net} {
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    set pin [[$iterm getMTerm] getName]
-    set master [$inst getMaster]
-    if {[$iterm isOutputSignal]} continue
-    if {$pin eq "SI"} {
-      return [[$inst findITerm QN] getNet]
+# A flop's output also feeds its functional logic, so the search goes
+# breadth first through buffers and inverters and takes the nearest scan
+# input, partition scan input or scan output.
+proc next_on_chain {start index} {
+  set frontier [list $start]
+  for {set depth 0} {$depth < 6 && [llength $frontier]} {incr depth} {
+    set further {}
+    foreach net $frontier {
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getName] eq "scan_out\[$index\]"} {
+          return end
+        }
+      }
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        if {$pin eq "SI"} {
+          return [[$inst findITerm QN] getNet]
+        }
+        if {[[$inst getMaster] isBlock] && $pin eq "scan_in\[$index\]"} {
+          return [[$inst findITerm "scan_out\[$index\]"] getNet]
+        }
+      }
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+          set out [[$inst findITerm Y] getNet]
+          if {$out ne "NULL"} {
+            lappend further $out
+          }
+        }
+      }
     }
-    if {[regexp {^(BUF|INV|HB)} [$master getName]]} {
-      return [[$inst findITerm Y] getNet]
-    }
-    if {[$master isBlock] && [regexp {^scan_in\[([0-9]+)\]$} $pin -> index]} {
-      return [[$inst findITerm "scan_out\[$index\]"] getNet]
-    }
+    set frontier $further
   }
   return ""
 }
@@ -207,13 +228,11 @@ for {set i 0} {$i < [dict get $scan_chains $level]} {incr i} {
   set length 0
   set ended 0
   while {$net ne "" && $net ne "NULL" && $length < 100000} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getName] eq "scan_out\[$i\]"} {
-        set ended 1
-      }
+    set net [next_on_chain $net $i]
+    if {$net eq "end"} {
+      set ended 1
+      break
     }
-    if {$ended} break
-    set net [next_on_chain $net]
     incr length
   }
   if {!$ended} {

@@ -14,16 +14,19 @@ source flow/scripts/read_kit.tcl
 read_kit_liberty SS
 read_hardened_liberty $level SS
 read_db $build/3_pdn.odb
-read_sdc $sdc_file
-source $platform_dir/setRC.tcl
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
 
 # Scan flop swap
+# The swap rebuilds every flop, so the constraints are read after it, or
+# the exceptions that name flops would lose their objects.
 set scan_step swap
 source flow/scripts/scan_insert.tcl
+
+read_sdc $sdc_file
+source $platform_dir/setRC.tcl
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 # Cell area and free area of the core
 proc free_area {x0 y0 x1 y1} {
@@ -60,10 +63,10 @@ set utilization [expr {$core_cells / $core_free}]
 puts [format "Cells %.0f um2 in %.0f um2 free: %.1f%%" $core_cells $core_free [expr {100 * $utilization}]]
 
 # Regions
-# The global placer keeps every other cell out of a fenced region, so only
-# the regions given a fence box in fenced_regions become fences, and only
-# where their members fit. The others, which take the port registers and
-# repair buffers, are reported only.
+# Only the regions given a fence box in fenced_regions become fences, and
+# only where their members fit. The legalizer keeps every other cell out of
+# a fence, while the global placer does not, so a fence suits a region that
+# no other logic needs. The other regions are reported only.
 source flow/$level/regions.tcl
 set region_fill_limit 0.80
 foreach {name box patterns} $placement_regions {
