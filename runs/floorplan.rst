@@ -47,8 +47,16 @@ table give. The slice is at 54.3% (west region 53.6%, east 52.3%, north band
 carries 828 wires on 2,121 M2, M4 and M6 tracks (39%), from the global route
 estimate after placement.
 
-4 Not checked
-=============
+4 Open
+======
+
+The scorer's global route after placement overflows by 52,342 (M2 22,676,
+M4 24,284, M6 5,195), 73% of it between x = 102 and 238 um in the macro
+row, where only M6 runs across the macros. Only 33 to 36% of each lane's
+bound tree lies in its own region, so traffic between regions A and B
+crosses the inner macros. Fencing the trees alone failed legalization
+(DPL-0036) on read registers and repair buffers inside the fences.
+
 
 The slice's lanes are placed without fences, because fencing both logic
 regions made global placement diverge (GPL-0305), so only about a third of

@@ -24,6 +24,6 @@ No  Level        Change                       Stage     WNS (ps)  TNS    Hold   
 3   bermejo_attn planned outline, adder map   placement -664      -44.5  not run    --    0           synthesis_recipe, 2,856
 4   attn_slice   106.9 x 184.1, no adder map, placement +3.2      0.0    not run    --    0           floorplan, 4,560
                  timing repair
-5   attn_scorer  341.0 x 72.4, timing repair  placement +11.3     0.0    not run    --    see record  floorplan, 8,477
+5   attn_scorer  341.0 x 72.4, timing repair  placement +11.3     0.0    not run    --    52,342      floorplan, 8,477
 6   bermejo_attn 435.2 x 291.1, real views    placement +14.9     0.0    not run    --    0           floorplan, 3,017
 === ============ ============================ ========= ========= ====== ========== ===== =========== ===========================
