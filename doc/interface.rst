@@ -198,14 +198,14 @@ Beat Bits             Contents
 The four summary macros are listed below. Word a holds block 2a in the even
 macros and block 2a+1 in the odd ones, dimension d in bits 4d+3 : 4d.
 
-============== ========= ===============================
-Instance       Macro     Contents
-============== ========= ===============================
+============== ============ ===============================
+Instance       Macro        Contents
+============== ============ ===============================
 u_cmax_even    sram_64x256  cmax of even blocks
 u_cmin_even    sram_64x256  cmin of even blocks
 u_cmax_odd     sram_64x256  cmax of odd blocks
 u_cmin_odd     sram_64x256  cmin of odd blocks
-============== ========= ===============================
+============== ============ ===============================
 
 4 Partition ``attn_slice``
 ==========================
@@ -246,12 +246,12 @@ slices 1 and 3 take bits 255 : 128. Beat 2t of a packet goes to slices 0 and
 The eight banks are listed below. Bank k holds window tokens 256k to
 256k+255 at word ``token[7:0]``.
 
-============== =========== ==================
-Instance       Macro       Contents
-============== =========== ==================
+============== ============ ==================
+Instance       Macro        Contents
+============== ============ ==================
 u_key_bank0..3 sram_256x128 Key rows
 u_val_bank0..3 sram_256x128 Value rows
-============== =========== ==================
+============== ============ ==================
 
 Timing at the slice ports is fixed. For a token whose ``iss_valid`` is in the
 slice input register in cycle i, ``ps_data`` holds its partial score in cycle

@@ -251,12 +251,12 @@ in the slot. The last beat waits while the slot is occupied.
 
 The clocks are listed below.
 
-=========== ===================== ====================== =================================
-Clock       Period                Uncertainty            Domain
-=========== ===================== ====================== =================================
-core_clk    1.071 ns (933.7 MHz)  30 ps setup, 10 ps hold Everything except the ring
-ring_clk    10 ns, asynchronous   300 ps setup, 10 ps hold Configuration ring
-=========== ===================== ====================== =================================
+=========== ===================== ========================= ==========================
+Clock       Period                Uncertainty               Domain
+=========== ===================== ========================= ==========================
+core_clk    1.071 ns (933.7 MHz)  30 ps setup, 10 ps hold   Everything except the ring
+ring_clk    10 ns, asynchronous   300 ps setup, 10 ps hold  Configuration ring
+=========== ===================== ========================= ==========================
 
 Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF, with 5%
 on-chip variation. In shift mode both clocks run at 10 ns.
