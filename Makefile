@@ -149,6 +149,14 @@ check-faults: place
 	grep -q "MISS macro .* is MX, planned" $(BUILD)/logs/bad_checks.log
 	grep -q "MISS port .* is not on the" $(BUILD)/logs/bad_checks.log
 	grep -q "MISS chain .* does not reach" $(BUILD)/logs/bad_checks.log
+	sed 's/^set_load .*/&\nset_false_path -from [get_ports no_such_port]/' constraints/$(LEVEL)_func.sdc > $(BUILD)/bad_func.sdc
+	! SDC_FILES=$(BUILD)/bad_func.sdc LEVEL=$(LEVEL) ODB=$(BUILD)/4_place.odb \
+	  openroad -exit -no_init flow/checks/placed_checks.tcl > $(BUILD)/logs/bad_sdc.log 2>&1
+	grep -q "MISS .*no_such_port' not found" $(BUILD)/logs/bad_sdc.log
+	grep -v '^set_output_delay' constraints/$(LEVEL)_func.sdc > $(BUILD)/bad_func.sdc
+	! SDC_FILES=$(BUILD)/bad_func.sdc LEVEL=$(LEVEL) ODB=$(BUILD)/4_place.odb \
+	  openroad -exit -no_init flow/checks/placed_checks.tcl > $(BUILD)/logs/bad_sdc.log 2>&1
+	grep -q "MISS .*unconstrained endpoints" $(BUILD)/logs/bad_sdc.log
 	@echo "placed checks fail on the faulty copy, as they must"
 
 test: bench mutants

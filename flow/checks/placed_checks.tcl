@@ -13,6 +13,8 @@ source flow/scripts/read_kit.tcl
 
 read_kit_lef
 read_hardened_lef $level
+read_kit_liberty SS
+read_hardened_liberty $level SS
 read_db $odb
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
@@ -37,6 +39,28 @@ foreach layer [$tech getLayers] {
   if {[$layer getType] eq "ROUTING"} {
     dict set layer_number [$layer getName] [$layer getRoutingLevel]
   }
+}
+
+# Constraints of every mode match the design, and the functional mode, read
+# first, leaves nothing unconstrained. In shift mode OpenSTA passes no edge through
+# a clock gate whose test enable is held at 1, so the registers behind the
+# gates read as unclocked there. The sign-off's early run times them.
+set sdc_files [expr {[info exists ::env(SDC_FILES)] ? $::env(SDC_FILES) : [lsort [glob constraints/${level}_*.sdc]]}]
+foreach sdc_file $sdc_files {
+  sta::redirect_string_begin
+  read_sdc $sdc_file
+  set text [sta::redirect_string_end]
+  if {![string match *_shift.sdc $sdc_file]} {
+    sta::redirect_string_begin
+    check_setup -verbose
+    append text [sta::redirect_string_end]
+  }
+  foreach line [split $text "\n"] {
+    if {[string trim $line] ne ""} {
+      miss "[file tail $sdc_file]: [string trim $line]"
+    }
+  }
+  puts "constraints [file tail $sdc_file] read"
 }
 
 # Utilization
