@@ -21,7 +21,7 @@ STAMPS     = $(BUILD)/stamps
 # The stage scripts find their level and folder here
 export LEVEL BUILD THREADS
 
-.PHONY: synth floorplan pdn place all-place early bench mutants check-placed check-faults test clean
+.PHONY: synth floorplan pdn place all-place early bench mutants check-placed check-faults xcheck test clean
 
 # ============================================================================
 # Content stamps
@@ -159,7 +159,20 @@ check-faults: place
 	grep -q "MISS .*unconstrained endpoints" $(BUILD)/logs/bad_sdc.log
 	@echo "placed checks fail on the faulty copy, as they must"
 
-test: bench mutants
+# Four-state simulation: no control output is unknown after reset
+xcheck_files = rtl/attn_pkg.sv $(wildcard rtl/common/*.sv rtl/scorer/*.sv rtl/slice/*.sv rtl/top/*.sv) \
+               $(wildcard tb/macros/*.sv) tb/attn_reset_xcheck.sv
+
+xcheck:
+	mkdir -p build/xcheck
+	iverilog -g2012 -o build/xcheck/sim -s attn_reset_xcheck $(xcheck_files) 2> build/xcheck/build.log
+	vvp -n build/xcheck/sim | tee build/xcheck/run.log | tail -3
+	grep -q "^XCHECK PASS" build/xcheck/run.log
+	vvp -n build/xcheck/sim +skip_core_reset > build/xcheck/fault.log
+	grep -q "^XCHECK FAIL" build/xcheck/fault.log
+	@echo "four-state check fails without the core reset, as it must"
+
+test: bench mutants xcheck
 	$(MAKE) check-placed check-faults LEVEL=$(MAIN_PARTITION)
 	for level in $(LEVELS); do $(MAKE) early LEVEL=$$level; done
 
