@@ -6,19 +6,43 @@
 # Name, box x0 y0 x1 y1 in um, member instance patterns
 # Regions A and B hold the bound trees of the even and odd block between
 # the macros that feed them. The loop column holds the threshold loop,
-# queue, issue stage and block flags. The foot band under the macros holds
-# the query and summary registers next to the south-edge pins.
+# queue, issue stage, scan control and block flags. The foot band under the
+# macros holds the query and summary registers next to the south-edge pins.
 set placement_regions {
   region_a    { 33.250  25.248 126.738 72.090}  {g_lane*0*.u_bound/*}
-  loop_column {159.988  25.248 181.062 72.090}  {u_threshold/* u_queue/* u_issue/* u_flags/*}
+  loop_column {159.988  25.248 181.062 72.090}  {u_threshold/* u_queue/* u_issue/* u_scan/* u_flags/*}
   region_b    {214.312  25.248 307.746 72.090}  {g_lane*1*.u_bound/*}
   foot_band   {  0.000   0.270 341.010 25.248}  {u_query/* u_buffer/*}
 }
 
-# The bound trees are not fenced. The global placer spreads the other cells
-# over the fences too, and with regions A and B fenced the legalizer could
-# not move the summary read registers and repair buffers out of them
+# The bound trees are not fenced. Fenced, the legalizer could not move the
+# summary read registers and repair buffers out of regions A and B
 # (DPL-0036), nor place every tree cell once those joined the fences
-# (DPL-0017). The trees are left to the timing-driven placer and reported
-# by region.
+# (DPL-0017).
 set fenced_regions {}
+
+# Guide regions, name, boxes x0 y0 x1 y1 in um, member name expressions
+# Each lane's tree is guided to its region and the foot band below it, with
+# the read register bits that feed only that lane. The loop logic is guided
+# to the loop column and the foot band below it. Unguided, a third of each
+# tree sat in its region and the loop logic in the foot band, and global
+# routing overflowed by 52,342 over the inner macros.
+set guided_regions {
+  lane_even {{ 33.250   0.270 126.738 72.090}}  {{^g_lane\W+0\W+\.u_bound/}}
+  loop      {{159.988   0.270 181.062 72.090}}  {{^u_(threshold|queue|issue|scan|flags)/}}
+  lane_odd  {{214.312   0.270 307.746 72.090}}  {{^g_lane\W+1\W+\.u_bound/}}
+}
+set feeder_patterns {{^u_read/} {^u_query/}}
+
+# Vertical cuts over the inner macros, name, x, y0 and y1 in um, for the wire count
+# Every query bit crosses both cuts to the odd lane, and every summary bit
+# to the even macros, so these cuts set the routing demand.
+set routing_cuts {
+  cmin_even_middle 143.400 0.270 72.090
+  cmax_odd_middle  197.700 0.270 72.090
+}
+
+# Target density five points above the utilization
+# With ten points the lanes packed tighter at the inner macros' pin edges,
+# and global routing overflowed by 33,365 against 31,850 with five.
+set density_margin 0.05

@@ -98,10 +98,84 @@ foreach {name box patterns} $placement_regions {
   puts [format "Region %s fenced: %d members fill %.0f%% of it" $name [llength $members] [expr {100 * $fill}]]
 }
 
+# Guide regions
+# A guide region holds its group through global placement and repair, and
+# is taken off before legalization. The legalizer then moves every cell only
+# locally, and keeps no other cell out of the region. A group takes the
+# instances that its patterns match, then each cell matched by
+# feeder_patterns whose loads all lie in that group.
+proc group_of_loads {inst} {
+  set groups {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} continue
+      set group [[$load getInst] getGroup]
+      if {$group eq "NULL"} {
+        return {}
+      }
+      if {[lsearch -exact $groups [$group getName]] < 0} {
+        lappend groups [$group getName]
+      }
+    }
+  }
+  return $groups
+}
+
+set guide_groups {}
+if {[info exists guided_regions]} {
+  foreach {name boxes patterns} $guided_regions {
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    set free 0.0
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+      set free [expr {$free + [free_area $x0 $y0 $x1 $y1]}]
+    }
+    set group [odb::dbGroup_create $region $name]
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock]} continue
+      foreach pattern $patterns {
+        if {[regexp $pattern [$inst getName]]} {
+          $group addInst $inst
+          break
+        }
+      }
+    }
+    dict set guide_groups $name [list $group $free]
+  }
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
+    foreach pattern $feeder_patterns {
+      if {[regexp $pattern [$inst getName]]} {
+        set groups [group_of_loads $inst]
+        if {[llength $groups] == 1} {
+          [lindex [dict get $guide_groups [lindex $groups 0]] 0] addInst $inst
+        }
+        break
+      }
+    }
+  }
+  dict for {name entry} $guide_groups {
+    lassign $entry group free
+    set members [$group getInsts]
+    puts [format "Guide region %s: %d members fill %.0f%% of it" $name [llength $members] \
+      [expr {100 * [cell_area $members] / $free}]]
+  }
+}
+
 # Global placement
-# The target density sits ten points above the utilization, as the cells
-# fill the banks' channels and leave the rest for repair.
-set density [expr {min(0.95, $utilization + 0.10)}]
+# The target density sits ten points above the utilization unless the level
+# sets its own margin, as the cells fill the banks' channels and leave the
+# rest for repair.
+if {![info exists density_margin]} {
+  set density_margin 0.10
+}
+set density [expr {min(0.95, $utilization + $density_margin)}]
 global_placement -timing_driven -routability_driven -density $density
 
 # Scan stitch by location
@@ -122,6 +196,19 @@ set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin
 
 # Legalization
+# The guide regions' members are counted before their groups are taken off.
+set guide_members [dict create]
+dict for {name entry} $guide_groups {
+  set group [lindex $entry 0]
+  set region [$group getRegion]
+  set boxes {}
+  foreach box [$region getBoundaries] {
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  dict set guide_members $name [list [$group getInsts] $boxes]
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy $region
+}
 detailed_placement
 optimize_mirroring
 check_placement -verbose
@@ -181,6 +268,27 @@ foreach {name box patterns} $placement_regions {
   }
 }
 
+# Guide region members inside their region after legalization
+dict for {name entry} $guide_members {
+  lassign $entry members boxes
+  set inside {}
+  foreach inst $members {
+    set cell_box [$inst getBBox]
+    set x [expr {([$cell_box xMin] + [$cell_box xMax]) / 2}]
+    set y [expr {([$cell_box yMin] + [$cell_box yMax]) / 2}]
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+        lappend inside $inst
+        break
+      }
+    }
+  }
+  puts $summary [format "%-24s %10.1f %%  (%.0f of %.0f um2, %d of %d cells)" "Guide members in, $name" \
+    [expr {100 * [cell_area $inside] / [cell_area $members]}] [cell_area $inside] [cell_area $members] \
+    [llength $inside] [llength $members]]
+}
+
 # Share of SLVT cells, taps left out
 set slvt_limit 35.0
 set logic_cells 0
@@ -218,7 +326,12 @@ save_image -resolution 0.1 -display_option {Nets/Power false} \
 # Partitions route to M6, the top to M7.
 set top_layer [expr {[dict exists $hardened_blocks $level] ? "M7" : "M6"}]
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-set_global_routing_layer_adjustment M2-$top_layer 0.25
+if {![info exists estimate_layer_adjustments]} {
+  set estimate_layer_adjustments [list M2-$top_layer 0.25]
+}
+foreach {layers adjustment} $estimate_layer_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
 global_route -allow_congestion -congestion_iterations 10 -verbose -congestion_report_file $build/reports/place_congestion.rpt
 
 # Wires across the level's cuts
