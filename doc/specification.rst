@@ -320,8 +320,8 @@ clocks run at 10 ns and the clock gates pass every edge.
 
 Clock gates sit behind the ``clock_gate`` wrapper. They gate the query
 registers of the scorer and the slices, the slices' accumulators, the
-scorer's summary read registers, the top's staging register, its summary
-builder and slot, and its result buffer. Each gate's test enable is
+scorer's summary read registers and summary buffer data, the top's staging
+register, its summary builder and slot, and its result buffer. Each gate's test enable is
 ``scan_en``.
 
 4 Timing
@@ -443,7 +443,9 @@ from both sides. The loop column, 21 um wide between the backs of the two
 inner macros, holds the threshold loop, the queue, the issue stage, the
 spare cells and the narrow port registers. A foot band 25 um high runs below
 the macros, with the ``sum_`` and ``qry_`` registers at the foot of regions A
-and B next to the south-edge pins.
+and B next to the south-edge pins. Each lane holds its own copy of the query register and its pair sums,
+and each macro parity its own copy of the summary write data, both loaded
+from the 128-bit beats, so that only the beats cross the inner macros.
 
 6.4 Layers and power
 --------------------

@@ -18,10 +18,12 @@ rtl/scorer/scorer_bound_tree.sv
 rtl/scorer/scorer_compressor.sv
 rtl/scorer/scorer_compressor_tree.sv
 rtl/scorer/scorer_issue.sv
+rtl/scorer/scorer_lane_query.sv
 rtl/scorer/scorer_query.sv
 rtl/scorer/scorer_queue.sv
 rtl/scorer/scorer_scan.sv
 rtl/scorer/scorer_summary_buffer.sv
+rtl/scorer/scorer_summary_data.sv
 rtl/scorer/scorer_summary_memory.sv
 rtl/scorer/scorer_summary_read.sv
 rtl/scorer/scorer_threshold.sv

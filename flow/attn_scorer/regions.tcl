@@ -22,21 +22,23 @@ set placement_regions {
 set fenced_regions {}
 
 # Guide regions, name, boxes x0 y0 x1 y1 in um, member name expressions
-# Each lane's tree is guided to its region and the foot band below it, with
-# the read register bits that feed only that lane. The loop logic is guided
+# Each lane's tree, with its own query copy, is guided to its region and the
+# foot band below it, together with the read register bits that feed only
+# that lane and the summary data copy of the macros on that region's sides. The loop logic is guided
 # to the loop column and the foot band below it. Unguided, a third of each
 # tree sat in its region and the loop logic in the foot band, and global
 # routing overflowed by 52,342 over the inner macros.
 set guided_regions {
-  lane_even {{ 33.250   0.270 126.738 72.090}}  {{^g_lane\W+0\W+\.u_bound/}}
+  lane_even {{ 33.250   0.270 126.738 72.090}}  {{^g_lane\W+0\W+\.u_bound/} {^u_buffer/u_data_even/}}
   loop      {{159.988   0.270 181.062 72.090}}  {{^u_(threshold|queue|issue|scan|flags)/}}
-  lane_odd  {{214.312   0.270 307.746 72.090}}  {{^g_lane\W+1\W+\.u_bound/}}
+  lane_odd  {{214.312   0.270 307.746 72.090}}  {{^g_lane\W+1\W+\.u_bound/} {^u_buffer/u_data_odd/}}
 }
 set feeder_patterns {{^u_read/} {^u_query/}}
 
 # Vertical cuts over the inner macros, name, x, y0 and y1 in um, for the wire count
-# Every query bit crosses both cuts to the odd lane, and every summary bit
-# to the even macros, so these cuts set the routing demand.
+# With one query and one summary data register for both lanes, every query
+# bit and every summary bit crossed both cuts. Each lane and each macro
+# parity now has its own copy, so only the beats cross.
 set routing_cuts {
   cmin_even_middle 143.400 0.270 72.090
   cmax_odd_middle  197.700 0.270 72.090

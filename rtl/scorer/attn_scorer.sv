@@ -48,8 +48,6 @@ module attn_scorer #(
   logic [6:0]   blk_block_q;
 
   // Query constants
-  logic [511:0] query;
-  logic [287:0] pair_sum;
   logic [22:0]  offset_upper;
   logic [22:0]  offset_lower;
   logic [13:0]  cross_offset;
@@ -75,8 +73,10 @@ module attn_scorer #(
   // Summary path
   logic         load_write;
   logic [6:0]   buffer_block;
-  logic [255:0] buffer_max;
-  logic [255:0] buffer_min;
+  logic [255:0] buffer_max_even;
+  logic [255:0] buffer_min_even;
+  logic [255:0] buffer_max_odd;
+  logic [255:0] buffer_min_odd;
   logic         write_done;
   logic [6:0]   written_block;
   logic [255:0] read_max_even;
@@ -138,14 +138,11 @@ module attn_scorer #(
   scorer_query u_query (
     .clock           (core_clk),
     .reset_n         (reset_n),
-    .scan_en         (scan_en),
     .beat_valid      (qry_valid_q),
     .beat_last       (qry_last_q),
     .beat_data       (qry_data_q),
     .cfg_margin      (cfg_margin_q),
     .cfg_skip_enable (cfg_skip_enable_q),
-    .query           (query),
-    .pair_sum        (pair_sum),
     .offset_upper    (offset_upper),
     .offset_lower    (offset_lower),
     .cross_offset    (cross_offset),
@@ -177,39 +174,44 @@ module attn_scorer #(
   );
 
   scorer_summary_buffer u_buffer (
-    .clock      (core_clk),
-    .reset_n    (reset_n),
-    .beat_valid (sum_valid_q),
-    .beat_last  (sum_last_q),
-    .beat_block (sum_block_q),
-    .beat_data  (sum_data_q),
-    .open_valid (blk_valid_q),
-    .open_block (blk_block_q),
-    .load_scan  (load_scan),
-    .load_write (load_write),
-    .block      (buffer_block),
-    .code_max   (buffer_max),
-    .code_min   (buffer_min),
-    .sum_credit (sum_credit)
+    .clock         (core_clk),
+    .reset_n       (reset_n),
+    .scan_en       (scan_en),
+    .beat_valid    (sum_valid_q),
+    .beat_last     (sum_last_q),
+    .beat_block    (sum_block_q),
+    .beat_data     (sum_data_q),
+    .open_valid    (blk_valid_q),
+    .open_block    (blk_block_q),
+    .load_scan     (load_scan),
+    .load_write    (load_write),
+    .block         (buffer_block),
+    .code_max_even (buffer_max_even),
+    .code_min_even (buffer_min_even),
+    .code_max_odd  (buffer_max_odd),
+    .code_min_odd  (buffer_min_odd),
+    .sum_credit    (sum_credit)
   );
 
   scorer_summary_memory #(
     .LANES (LANES)
   ) u_memory (
-    .clock         (core_clk),
-    .reset_n       (reset_n),
-    .load_scan     (load_scan),
-    .scan_step     (scan_step),
-    .load_write    (load_write),
-    .write_block   (buffer_block),
-    .write_max     (buffer_max),
-    .write_min     (buffer_min),
-    .write_done    (write_done),
-    .written_block (written_block),
-    .read_max_even (read_max_even),
-    .read_min_even (read_min_even),
-    .read_max_odd  (read_max_odd),
-    .read_min_odd  (read_min_odd)
+    .clock          (core_clk),
+    .reset_n        (reset_n),
+    .load_scan      (load_scan),
+    .scan_step      (scan_step),
+    .load_write     (load_write),
+    .write_block    (buffer_block),
+    .write_max_even (buffer_max_even),
+    .write_min_even (buffer_min_even),
+    .write_max_odd  (buffer_max_odd),
+    .write_min_odd  (buffer_min_odd),
+    .write_done     (write_done),
+    .written_block  (written_block),
+    .read_max_even  (read_max_even),
+    .read_min_even  (read_min_even),
+    .read_max_odd   (read_max_odd),
+    .read_min_odd   (read_min_odd)
   );
 
   scorer_summary_read #(
@@ -231,8 +233,11 @@ module attn_scorer #(
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     scorer_bound_tree u_bound (
       .clock       (core_clk),
-      .query       (query),
-      .pair_sum    (pair_sum),
+      .reset_n     (reset_n),
+      .scan_en     (scan_en),
+      .beat_valid  (qry_valid_q),
+      .beat_last   (qry_last_q),
+      .beat_data   (qry_data_q),
       .code_max    (code_max[256*lane +: 256]),
       .code_min    (code_min[256*lane +: 256]),
       .upper_sum   (upper_sum[18*lane +: 18]),

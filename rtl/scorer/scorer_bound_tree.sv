@@ -5,8 +5,11 @@
 
 module scorer_bound_tree (
   input  logic         clock,
-  input  logic [511:0] query,
-  input  logic [287:0] pair_sum,
+  input  logic         reset_n,
+  input  logic         scan_en,
+  input  logic         beat_valid,
+  input  logic         beat_last,
+  input  logic [127:0] beat_data,
   input  logic [255:0] code_max,
   input  logic [255:0] code_min,
   output logic [17:0]  upper_sum,
@@ -15,6 +18,8 @@ module scorer_bound_tree (
   output logic [17:0]  lower_carry
 );
 
+  logic [511:0]  query;
+  logic [287:0]  pair_sum;
   logic [255:0]  upper_code;
   logic [255:0]  lower_code;
   logic [119:0]  upper_group_sum;
@@ -31,6 +36,18 @@ module scorer_bound_tree (
   logic [17:0]   upper_tree_carry;
   logic [17:0]   lower_tree_sum;
   logic [17:0]   lower_tree_carry;
+
+  // Own copy of the query, placed with the lane
+  scorer_lane_query u_query (
+    .clock      (clock),
+    .reset_n    (reset_n),
+    .scan_en    (scan_en),
+    .beat_valid (beat_valid),
+    .beat_last  (beat_last),
+    .beat_data  (beat_data),
+    .query      (query),
+    .pair_sum   (pair_sum)
+  );
 
   // Code choice by query sign
   for (genvar d = 0; d < 64; d++) begin : g_dimension

@@ -6,6 +6,7 @@
 module scorer_summary_buffer (
   input  logic         clock,
   input  logic         reset_n,
+  input  logic         scan_en,
   input  logic         beat_valid,
   input  logic         beat_last,
   input  logic [6:0]   beat_block,
@@ -15,8 +16,10 @@ module scorer_summary_buffer (
   input  logic         load_scan,
   output logic         load_write,
   output logic [6:0]   block,
-  output logic [255:0] code_max,
-  output logic [255:0] code_min,
+  output logic [255:0] code_max_even,
+  output logic [255:0] code_min_even,
+  output logic [255:0] code_max_odd,
+  output logic [255:0] code_min_odd,
   output logic         sum_credit
 );
 
@@ -27,6 +30,7 @@ module scorer_summary_buffer (
   logic       writing;
   logic       cancel_hit;
   logic       release_buffer;
+  logic [3:0] beat_write;
 
   // A packet opened for the block of a held or arriving summary
   assign cancel_hit = open_valid & ((occupied & (open_block == block)) | (beat_valid & (open_block == beat_block)));
@@ -69,17 +73,34 @@ module scorer_summary_buffer (
     end
   end
 
-  // Beats, cmax of dimensions 0 to 63 then cmin
+  // Block number
   always_ff @(posedge clock) begin
     if (beat_valid) begin
       block <= beat_block;
-      case (beat_index)
-        2'd0:    code_max[127:0]   <= beat_data;
-        2'd1:    code_max[255:128] <= beat_data;
-        2'd2:    code_min[127:0]   <= beat_data;
-        default: code_min[255:128] <= beat_data;
-      endcase
     end
   end
+
+  // Data copies, one beside each macro parity
+  for (genvar i = 0; i < 4; i++) begin : g_beat
+    assign beat_write[i] = beat_valid & (beat_index == i);
+  end
+
+  scorer_summary_data u_data_even (
+    .clock      (clock),
+    .scan_en    (scan_en),
+    .beat_write (beat_write),
+    .beat_data  (beat_data),
+    .code_max   (code_max_even),
+    .code_min   (code_min_even)
+  );
+
+  scorer_summary_data u_data_odd (
+    .clock      (clock),
+    .scan_en    (scan_en),
+    .beat_write (beat_write),
+    .beat_data  (beat_data),
+    .code_max   (code_max_odd),
+    .code_min   (code_min_odd)
+  );
 
 endmodule

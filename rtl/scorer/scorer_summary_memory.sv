@@ -13,8 +13,10 @@ module scorer_summary_memory #(
   input  logic [STEP_WIDTH-1:0] scan_step,
   input  logic                  load_write,
   input  logic [6:0]            write_block,
-  input  logic [255:0]          write_max,
-  input  logic [255:0]          write_min,
+  input  logic [255:0]          write_max_even,
+  input  logic [255:0]          write_min_even,
+  input  logic [255:0]          write_max_odd,
+  input  logic [255:0]          write_min_odd,
   output logic                  write_done,
   output logic [6:0]            written_block,
   output logic [255:0]          read_max_even,
@@ -80,7 +82,7 @@ module scorer_summary_memory #(
     .enable     (enable_even),
     .write      (write_enable),
     .address    (address),
-    .write_data (write_max),
+    .write_data (write_max_even),
     .read_data  (read_max_even)
   );
 
@@ -89,7 +91,7 @@ module scorer_summary_memory #(
     .enable     (enable_even),
     .write      (write_enable),
     .address    (address),
-    .write_data (write_min),
+    .write_data (write_min_even),
     .read_data  (read_min_even)
   );
 
@@ -98,7 +100,7 @@ module scorer_summary_memory #(
     .enable     (enable_odd),
     .write      (write_enable),
     .address    (address),
-    .write_data (write_max),
+    .write_data (write_max_odd),
     .read_data  (read_max_odd)
   );
 
@@ -107,7 +109,7 @@ module scorer_summary_memory #(
     .enable     (enable_odd),
     .write      (write_enable),
     .address    (address),
-    .write_data (write_min),
+    .write_data (write_min_odd),
     .read_data  (read_min_odd)
   );
 
