@@ -25,4 +25,5 @@ No Level        Change                     Stage     WNS (ps) TNS (ns) Hold    D
 5  attn_scorer  341.0 x 72.4, repair       placement +11.3    0.0      not run --  52,342   8,477      floorplan
 6  bermejo_attn 435.2 x 291.1, real views  placement +14.9    0.0      not run --  0        3,017      floorplan
 7  attn_scorer  lanes guided to A, B, loop placement +11.5    0.0      not run --  31,850   8,466      scorer_congestion
+8  attn_slice   tree, route, fill, GDS     route     -14.3    -0.069   +5.5 FF 4   0        4,615      slice_route
 == ============ ========================== ========= ======== ======== ======= === ======== ========== ============================

@@ -1,0 +1,174 @@
+# ============================================================================
+# cts.tcl
+# Clock tree, timing repair and legalization of one level
+# ============================================================================
+
+set level $::env(LEVEL)
+set build $::env(BUILD)
+set start_time [clock seconds]
+set sdc_file [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "constraints/${level}_func.sdc"}]
+
+source flow/scripts/read_corners.tcl
+
+# Design at both corners
+read_corner_liberty $level {SS FF}
+read_db $build/4_place.odb
+read_sdc $sdc_file
+source $platform_dir/setRC.tcl
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+
+# Clock wires
+# The platform estimates clock wires at 51 ohm/um, while the tree runs on
+# M5 at 19, so the estimate follows that layer.
+set_wire_rc -clock -layer M5
+
+# Macro clock pins off the tree
+# The tree builder gives macros a tree of their own, which clocked them well
+# apart from the registers beside them. Their clock pins leave the net for
+# the build and join the nearest leaf of the register tree after it.
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || ![string match fakeram* [$master getName]]} continue
+  set pin [$inst findITerm clk]
+  set net [$pin getNet]
+  if {$net eq "NULL"} continue
+  lappend macro_clock_pins $pin [$net getName]
+  $pin disconnect
+}
+puts "Macro clock pins off the tree: [expr {[llength $macro_clock_pins] / 2}]"
+
+# Clock tree
+set clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_L \
+  -sink_clustering_enable -balance_levels -repair_clock_nets
+
+# Leaf nets below a root net, found through the tree's own buffers
+# A leaf is a net that clocks flops. Nets that reach only clock gates stand
+# near the root and are passed over.
+proc clock_leaf_nets {root_name} {
+  global block
+  set leaves {}
+  set pending [list [$block findNet $root_name]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set is_leaf 0
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal]} continue
+      set inst [$term getInst]
+      set master [$inst getMaster]
+      if {[string match clkbuf_* [$inst getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
+        set is_leaf 1
+      }
+    }
+    if {$is_leaf} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+# Macro clock pins onto the nearest register leaf
+foreach {pin root_name} $macro_clock_pins {
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set best_net ""
+  set best_distance 1e12
+  foreach net [clock_leaf_nets $root_name] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    lassign [$driver getAvgXY] found x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best_net $net
+    }
+  }
+  $pin connect $best_net
+  puts [format "Macro %s clock on %s, %.1f um from its driver" \
+    [[$pin getInst] getName] [$best_net getName] [expr {$best_distance / double($dbu)}]]
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Constraints after the tree
+# The port delays count from the mean arrival at the registers, which the
+# constraints measure only once the tree is built.
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set report $build/reports/cts.rpt
+set summary_file $build/reports/cts_summary.rpt
+set summary [open $summary_file w]
+puts $summary "Clock tree of $level"
+puts $summary "Before repair"
+write_timing_summary $summary cts
+close $summary
+
+# Timing repair
+# Shift paths need hold repair too, so the scan enable is freed for it. A
+# hold margin of 15 ps covers the difference between this block alone and
+# flat timing at the top, and the fast corner's extracted wires.
+set setup_margin 10
+set hold_margin  15
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 20
+set_case_analysis 0 [get_ports scan_en]
+
+# Legalization
+# Legalizing the hold buffers moved cells up to 18 um and cost setup, so
+# a second, smaller round of repair follows the first legalization.
+detailed_placement
+optimize_mirroring
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+check_placement -verbose
+
+write_db $build/5_cts.odb
+
+# Reports
+estimate_parasitics -placement
+report_checks -path_delay max -scenes SS -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 1 > $report
+report_checks -path_delay min -scenes FF -group_path_count 5 -sort_by_slack -digits 1 >> $report
+report_checks -path_delay min -scenes SS -digits 1 >> $report
+report_clock_skew -setup -scenes SS -digits 1 >> $report
+report_clock_skew -hold -scenes FF -digits 1 >> $report
+report_clock_latency -scenes SS -digits 1 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+
+set summary [open $summary_file a]
+puts $summary "After repair and legalization"
+write_timing_summary $summary cts
+write_port_spread $summary core_clk 1071.0
+
+set clock_buffer_count 0
+set hold_buffer_count 0
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_* [$inst getName]]} { incr clock_buffer_count }
+  if {[string match hold* [$inst getName]]} { incr hold_buffer_count }
+}
+puts $summary [format "%-32s %10d" "Clock buffers" $clock_buffer_count]
+puts $summary [format "%-32s %10d" "Hold buffers" $hold_buffer_count]
+puts $summary [format "%-32s %10d s" "Run time" [expr {[clock seconds] - $start_time}]]
+close $summary
+puts [exec cat $summary_file]
+
+save_stage_image $build/reports/cts.png
