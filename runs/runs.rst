@@ -26,4 +26,5 @@ No Level        Change                     Stage     WNS (ps) TNS (ns) Hold    D
 6  bermejo_attn 435.2 x 291.1, real views  placement +14.9    0.0      not run --  0        3,017      floorplan
 7  attn_scorer  lanes guided to A, B, loop placement +11.5    0.0      not run --  31,850   8,466      scorer_congestion
 8  attn_slice   tree, route, fill, GDS     route     -14.3    -0.069   +5.5 FF 4   0        4,615      slice_route
+9  attn_scorer  query and summary copies   placement +11.9    0.0      not run --  0        8,821      scorer_congestion
 == ============ ========================== ========= ======== ======== ======= === ======== ========== ============================

@@ -48,11 +48,19 @@ trees and the loop at 100%), 62% of the loop logic's area lies in the loop
 column itself, and the cut through ``u_cmin_even`` carries 762 wires on 1,861
 M2 tracks, 637 on 1,496 M4 tracks and 779 on 1,123 M6 tracks.
 
-3 Open
-======
+3 RTL change
+============
 
-The cut is over capacity even with a perfect placement, so the rest needs
-an RTL change: a copy of the query register and its per-query values for
-each lane, and a copy of the summary write data for each macro parity, so
-that only the 128-bit query beats and summary beats cross the inner macros.
-Detailed routing, which has no derating, was not tried on this placement.
+The cut was over capacity even with a perfect placement, so the RTL gave
+each lane its own copy of the query register and pair sums, and each macro
+parity its own copy of the summary write data, all loaded from the 128-bit
+beats (about 1,316 flops more). With those copies in the lanes' guides the
+scorer placed at WNS +11.9 ps, 48.3% utilization (region A 56.8%, loop
+column 36.3%, region B 57.2%, foot band 40.8%), and the global route
+estimate showed no overflow on any layer. The cut through ``u_cmin_even``
+now carries 762 wires on 4,480 tracks (17%), against 2,178 wires before.
+
+4 Not checked
+=============
+
+The scorer has not been taken through the clock tree or routing yet.

@@ -66,6 +66,10 @@ attn_scorer   56,457    22,000     two bound trees of 21,675, query 4,181, buffe
 bermejo_attn  16,520    11,000     softmax 4,942, summary 4,667, result 3,187
 ============= ========= ========== =====================================================
 
+A later change gave the scorer a query copy per lane and a summary data
+copy per macro parity for routing (the scorer congestion record), which
+took it to 58,702 cells, 5,676 flops and 8,076 um2.
+
 The slice lanes are the excess there. Each holds an 8 by 8 score product,
 a 17 by 8 weight product and a 34-bit shift and add, about 2,000 cells
 against the plan's 940. The scorer's bound trees compute four exact 64-term
