@@ -66,9 +66,12 @@ set_input_delay  {*}$core_outside -min 0   [get_ports result_ready]
 set_output_delay {*}$core_outside -max 480 [get_ports {result_valid result_data[*] result_last}]
 set_output_delay {*}$core_outside -min 0   [get_ports {result_valid result_data[*] result_last}]
 
-# Scan chains 0 to 7 carry no data in this mode. They keep the partitions'
-# share of the period, so that their paths stay timed.
-set scan_budget [expr {0.6 * $core_period}]
+# Scan chains 0 to 7 carry no data in this mode, but their paths stay
+# timed. Outside the top they take 30% of the period. A chain leaves slice 3
+# by 40% of the period, as the slice's own budget allows, and crosses about
+# 400 um of the top to the west edge, and the top's stripes 6 and 7 begin in
+# the east region, so the partitions' 60% leaves no time for those wires.
+set scan_budget [expr {0.3 * $core_period}]
 set_input_delay  {*}$core_outside -max $scan_budget [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set_input_delay  {*}$core_outside -min 0            [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set_output_delay {*}$core_outside -max $scan_budget [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]

@@ -148,7 +148,9 @@ the core, so a shift never changes the configuration that the core holds.
 Chains 0 to 7 run on ``core_clk`` from ``scan_in[i]`` through the top's own
 registers, the scorer and slices 0 to 3 in that order, to ``scan_out[i]``.
 Chain 8 holds the registers on ``ring_clk``. Shift mode has ``scan_en`` high
-and both clocks at 10 ns. In functional mode ``scan_en`` is low.
+and both clocks at 10 ns. In functional mode ``scan_en`` is low and the scan
+ports carry no data. Their paths are still timed in that mode, against 30% of
+the period outside the block on ``scan_in`` and ``scan_out``.
 
 3 Partition ``attn_scorer``
 ===========================

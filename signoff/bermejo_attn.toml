@@ -42,12 +42,12 @@ sdc  = ["constraints/bermejo_attn_func.sdc"]
 name = "shift"
 sdc  = ["constraints/bermejo_attn_shift.sdc"]
 
-# Scan ports in functional mode: the partitions' budget of 60% of the period
+# Scan ports in functional mode: 30% of the period outside the top
 [[timing.port]]
 name      = ["scan_*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.643]
-output_ns = [0.0, 0.643]
+input_ns  = [0.0, 0.3213]
+output_ns = [0.0, 0.3213]
 
 # Scan
 [[inserted]]

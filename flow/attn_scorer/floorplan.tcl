@@ -59,3 +59,11 @@ spread_pins [lrange $narrow_ports 0 [expr {$half - 1}]] M5 south 150.50 170.25
 spread_pins core_clk                   M5 south 170.25 170.79
 spread_pins [lrange $narrow_ports $half end] M5 south 170.79 190.50
 spread_pins [bus_bits sum_data 0 127]  M5 south 216.00 305.00
+
+# Tie fanout
+# Synthesis keeps each unit a module, so constants at module inputs reach the
+# netlist as 305 tie cells with 6,472 loads, up to 227 on one cell, and the
+# routed slew on those nets reached 1.02 ns. Each load gets a tie of its own,
+# placed beside it.
+repair_tie_fanout TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout TIEHIx1_ASAP7_75t_L/H

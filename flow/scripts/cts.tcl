@@ -102,6 +102,44 @@ foreach {pin root_name} $macro_clock_pins {
     [[$pin getInst] getName] [$best_net getName] [expr {$best_distance / double($dbu)}]]
 }
 
+# Tree buffers far from their loads
+# The tree builder sets its branch buffers on a fixed grid and moves those
+# that fall on a macro to the nearest rows. In the slice this left level-4
+# buffers up to 110 um from the leaves they drive, and the routed slew at
+# those leaves reached 0.38 ns. A branch buffer with three loads or more
+# that stands over 30 um from the centroid of its loads' pins moves to that
+# centroid, and legalization follows below. A buffer with one or two loads
+# only trades its output wire for its input wire, and the delay buffers of
+# latency balancing keep their chain, so both stay where they are.
+set far_limit [expr {30 * $dbu}]
+set moved_buffers 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match clkbuf_* $name]} continue
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} continue
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} continue
+    lassign [$term getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+    incr count
+  }
+  if {$count < 3} continue
+  set box [$inst getBBox]
+  set center_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set center_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set target_x [expr {$sum_x / $count}]
+  set target_y [expr {$sum_y / $count}]
+  if {abs($target_x - $center_x) + abs($target_y - $center_y) <= $far_limit} continue
+  $inst setLocation [expr {$target_x - [$box getDX] / 2}] [expr {$target_y - [$box getDY] / 2}]
+  incr moved_buffers
+}
+puts "Tree buffers moved to their loads: $moved_buffers"
+
 # Level additions to the tree
 if {[file exists flow/$level/clock_tree.tcl]} {
   source flow/$level/clock_tree.tcl

@@ -71,26 +71,18 @@ foreach inst $locked {
 check_placement -verbose
 
 # Nets of new, resized and moved cells lose their wires
-# So do the nets of every cell within 2 um of a changed one, since the
-# router plans pin access again and finds none where a neighbour's kept
-# wires block the pin (DRT-1231).
+# Only these nets are routed again. Rerouting the neighbours of every changed
+# cell as well took 5,811 nets at the scorer and cost 8.5 ps of setup.
 proc add_nets {inst} {
   global changed_nets
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial]} continue
+    if {![dict exists $changed_nets [$net getName]] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
     dict set changed_nets [$net getName] $net
   }
-}
-
-set dbu [$block getDefUnits]
-set bin [expr {5 * $dbu}]
-set reach [expr {2 * $dbu}]
-set bins [dict create]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} continue
-  lassign [$inst getLocation] x y
-  dict lappend bins "[expr {$x / $bin}] [expr {$y / $bin}]" $inst
 }
 
 set after [cell_states]
@@ -101,32 +93,30 @@ foreach inst [$block getInsts] {
   if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} continue
   incr changed_cells
   add_nets $inst
-  set box [$inst getBBox]
-  set x0 [expr {[$box xMin] - $reach}]
-  set y0 [expr {[$box yMin] - $reach}]
-  set x1 [expr {[$box xMax] + $reach}]
-  set y1 [expr {[$box yMax] + $reach}]
-  for {set bx [expr {$x0 / $bin - 1}]} {$bx <= $x1 / $bin} {incr bx} {
-    for {set by [expr {$y0 / $bin - 1}]} {$by <= $y1 / $bin} {incr by} {
-      if {![dict exists $bins "$bx $by"]} continue
-      foreach neighbour [dict get $bins "$bx $by"] {
-        set other [$neighbour getBBox]
-        if {[$other xMax] < $x0 || [$other xMin] > $x1 || [$other yMax] < $y0 || [$other yMin] > $y1} continue
-        add_nets $neighbour
-      }
-    }
-  }
-}
-dict for {name net} $changed_nets {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
 }
 global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt
 
 # Detailed route of the changed nets
-# A pin that still has no access point stops the router. Its net then
-# loses its wires as well, and the route starts again.
+# A pin that a neighbour's kept wires leave without an access point stops
+# the router (DRT-1231). The nets of every cell within 2 um of that pin's
+# cell then lose their wires too, and the route starts again.
+set dbu [$block getDefUnits]
+set reach [expr {2 * $dbu}]
+proc clear_neighbourhood {center} {
+  global block reach
+  set box [$center getBBox]
+  set x0 [expr {[$box xMin] - $reach}]
+  set y0 [expr {[$box yMin] - $reach}]
+  set x1 [expr {[$box xMax] + $reach}]
+  set y1 [expr {[$box yMax] + $reach}]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set other [$inst getBBox]
+    if {[$other xMax] < $x0 || [$other xMin] > $x1 || [$other yMax] < $y0 || [$other yMin] > $y1} continue
+    add_nets $inst
+  }
+}
+
 set attempts 0
 set route_command [list detailed_route -output_drc $build/reports/eco_drc.rpt \
   -drc_report_iter_step 5 -verbose 1]
@@ -139,12 +129,8 @@ while {[catch {tee -variable route_output $route_command} message]} {
   if {$inst eq "NULL"} {
     set inst [$block findInst [string map {\\ ""} $inst_name]]
   }
-  set net [[$inst findITerm $pin_name] getNet]
-  puts "eco: no access at $inst_name/$pin_name, routing [$net getName] again"
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  dict set changed_nets [$net getName] $net
+  puts "eco: no access at $inst_name/$pin_name, routing the nets around it again"
+  clear_neighbourhood $inst
 }
 set violation_count [drt::detailed_route_num_drvs]
 

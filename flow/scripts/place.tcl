@@ -219,6 +219,26 @@ if {[info exists spare_clusters]} {
   puts "Spare gates: $spare_count in [llength $spare_clusters] clusters"
 }
 
+# Port buffers
+# Every data port meets a buffer of its own. Without them two scorer inputs
+# reached their flops directly once hold repair left them alone. The
+# buffers are dont_touch, so that repair keeps them, and scan_en is freed
+# first, since the command passes over inputs under case analysis.
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] 1
+}
+unset_case_analysis [get_ports scan_en]
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
+set_case_analysis 0 [get_ports scan_en]
+set port_buffers 0
+foreach inst [$block getInsts] {
+  if {[dict exists $cells_before [$inst getName]]} continue
+  $inst setDoNotTouch 1
+  incr port_buffers
+}
+puts "Port buffers: $port_buffers"
+
 # Repair
 # SLVT cells are left to timing repair, which swaps only cells on failing
 # paths, and the share is checked against the limit of 35% below.

@@ -39,6 +39,17 @@ proc read_corner_liberty {level corners} {
 proc repair_hold {margin args} {
   global hold_delay_cells
   unset_case_analysis [get_ports scan_en]
+
+  # Port buffers released
+  # Hold repair on an input whose only load is a dont_touch port buffer
+  # stops with RSZ-3009, so the port buffers are free while it runs.
+  set port_buffers {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![$inst isDoNotTouch] || ![regexp {^(input|output)[0-9]+$} [$inst getName]]} continue
+    $inst setDoNotTouch 0
+    lappend port_buffers $inst
+  }
+
   if {[info exists hold_delay_cells] && $hold_delay_cells} {
     set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
     unset_dont_use $delay_cells
@@ -46,6 +57,9 @@ proc repair_hold {margin args} {
     set_dont_use $delay_cells
   }
   repair_timing -hold -hold_margin $margin -setup_margin 0 {*}$args
+  foreach inst $port_buffers {
+    $inst setDoNotTouch 1
+  }
   set_case_analysis 0 [get_ports scan_en]
 }
 

@@ -46,13 +46,16 @@ close $summary
 # Repair at global route
 # Wires on the routed layers differ from the placement estimate, so setup
 # and hold are repaired again on the global routes before detailed routing.
+# The repair runs outside the router's incremental mode, which only takes in
+# the legalization. Repair inside it ran an edge usage below zero at the top
+# (GRT-0228, usage 65535).
 set setup_margin 5
 set hold_margin  8
 if {[sta::worst_slack -max] < $setup_margin || [sta::worst_slack -min] < $hold_margin} {
-  global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
   repair_hold $hold_margin
+  global_route -start_incremental
   detailed_placement
   check_placement -verbose
   global_route -end_incremental -congestion_report_file $build/reports/route_congestion_repair.rpt
