@@ -90,3 +90,28 @@ spread over 150 ps (89 ps at the tree stage), and the port registers lie
 96.3 ps from the mean at SS, against the limit of 53.6 ps. The eco stage
 mends the hold misses with buffers. The branch itself needs a buffer near
 its leaves, or a tree built with a shorter buffer distance, in the next run.
+
+5 Fourth route
+==============
+
+Three changes went into run 20. The tree step now moves every branch buffer
+with three loads or more that stands over 30 um from the centroid of its
+loads' pins to that centroid before legalization, which moved 18 buffers of
+the slice. Every data port has a buffer of its own from placement on (402
+at the slice). The repair at global route runs outside the router's
+incremental mode. The figures of each stage, from ``cts_summary.rpt``,
+``route_summary.rpt`` and ``eco_summary.rpt``, are given below.
+
+===================== ============ ============ ===========================
+Stage                 Setup SS     Hold FF      Note
+===================== ============ ============ ===========================
+Tree, after repair    +8.0 ps      +9.6 ps      2,703 hold buffers
+Global route, repair  +2.0 ps      +8.2 ps      -37.0 ps before repair
+Detailed route        +17.2 ps     +0.1 ps      extracted, 0 violations
+Eco                   +15.5 ps     +5.8 ps      47 cells, 93 nets routed
+===================== ============ ============ ===========================
+
+Register arrivals now spread over 63.4 ps at SS after the eco (150 ps in
+run 17), and the port registers lie within 29.6 ps of the mean, against the
+limit of 53.6 ps. The eco stage inserted 45 hold buffers and 2 slew
+buffers, routed only their nets again and finished without a restart.

@@ -46,3 +46,32 @@ buffers, half the top's own cell count, follow from the 537 ps of skew
 between the top's registers and the partitions' clock pins as the views
 give them, and need a look at the views' clock arcs first. Detailed
 routing, the eco stage and the top's sign-off were not run.
+
+3 Second tree and global route
+==============================
+
+Run 22 took the top through the same flow as run 20, with the repair at
+global route outside the router's incremental mode, port buffers, the
+moved branch buffers and a functional scan budget of 30% of the period
+outside the block. It read the partition views of runs 16 and 17, in a
+copy of the checkout. The figures are given below.
+
+===================== ============ ============ ===========================
+Stage                 Setup SS     Hold FF      Note
+===================== ============ ============ ===========================
+Placement             -87.2 ps     --           ideal clocks, scan_out ports
+Tree, after repair    +4.8 ps      +7.2 ps      9,122 hold buffers
+Global route          -47.3 ps     -11.4 ps     overflow 0 on every layer
+Global route, repair  +3.3 ps      +7.3 ps      no GRT-0228
+===================== ============ ============ ===========================
+
+The worst placement paths ran from slice 3's ``scan_out`` to the top's
+``scan_out`` ports on the west edge, about 400 um, against the partitions'
+budget of 60% outside, and from ``scan_in[6]`` to a result register in the
+east region, where the top's stripe 6 begins. The budget of 30% outside the
+top covers both. The port registers lay within 44.3 ps of the mean clock
+arrival at SS after the tree (59.0 ps before the tree step stopped moving
+buffers with one or two loads and the delay buffers of latency balancing).
+Its detailed route was stopped twice at 40% of the first iteration, when
+free memory fell below 5 GB beside the partitions' routes (12 and 24 GB),
+so run 22 has no routed figures.
