@@ -39,4 +39,7 @@ No Level        Change                     Stage     WNS (ps) TNS (ns) Hold    D
 17 attn_slice   hold by buffers, 10 ps     route     +2.7     0.0      -40.9   0   0        --         slice_route
 18 attn_scorer  eco, nets routed again     eco       -8.5     -0.010   +7.0    0   --       --         scorer_route
 19 bermejo_attn final partition views      route (G) -46.2    -1.124   -3.6    --  0        --         top_route
+20 attn_slice   moved branches, port bufs  eco       +15.5    0.0      +5.8 FF 0   0        4,869      slice_route
+21 attn_scorer  ties per load, port bufs   eco       +6.9     0.0      +6.3 FF 0   0        9,655      scorer_route
+22 bermejo_attn scan budget 30%, old views route (G) +3.3     0.0      +7.3    --  0        --         top_route
 == ============ ========================== ========= ======== ======== ======= === ======== ========== ============================

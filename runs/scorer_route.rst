@@ -86,3 +86,31 @@ the routed one (detailed route figures above). The bench now leaves
 ``scan_out`` unchecked, and the finish stage releases the spare gates for
 global_connect. The eco stage's rerouting of neighbour nets is the next
 fix.
+
+4 Second route
+==============
+
+Run 21 gave every constant load its own tie cell (``repair_tie_fanout`` at
+the floorplan, 6,472 ties), buffered every data port (328 buffers), moved
+7 branch buffers of the tree to their loads, and repaired at global route
+outside the router's incremental mode. The placed utilization rose from
+48.3% to 49.8%. The figures of each stage are given below.
+
+===================== ============ ============ ===========================
+Stage                 Setup SS     Hold FF      Note
+===================== ============ ============ ===========================
+Tree, after repair    +8.3 ps      +9.4 ps      2,199 hold buffers
+Global route          -42.3 ps     -0.0 ps      overflow 0 on every layer
+Global route, repair  +5.2 ps      +8.0 ps
+Detailed route        -34.1 ps     -2.5 ps      extracted, 0 violations
+Eco                   +6.9 ps      +6.3 ps      83 cells, 155 nets routed
+===================== ============ ============ ===========================
+
+The setup miss after detailed routing began at an ``INVx1`` in the query
+copy of ``g_lane[1]`` that drove 22.3 fF with a slew of 356 ps, a net that
+the detailed route made longer than its global route. The eco stage's
+design repair buffered 52 such nets (60 buffers), its timing repair swapped
+the threshold voltage of 4 cells, and 17 hold buffers followed. Only the
+nets of the 83 changed cells were routed again, and the router finished
+without a restart. Register arrivals spread over 65.1 ps at SS, and the
+port registers lie within 34.8 ps of the mean.

@@ -51,3 +51,40 @@ one TIELO cell per module, up to 176 loads each, and the floorplan stage
 does not split tie fanout. Its first sign-off run also failed gate
 simulation, because the bench compared ``scan_out``, and the spare gates'
 supply pins, which are both mended.
+
+3 Second runs
+=============
+
+The full command judged slice run 20, scorer run 21 and top run 23, every
+check included. Their verdicts and the items that did not pass are listed
+below.
+
+============ ============= ======== ============================================================
+Level        Verdict       Passed   Items not passed
+============ ============= ======== ============================================================
+attn_slice   SIGNOFF PASS  27       none, figures recorded with ``--record``
+attn_scorer  SIGNOFF OPEN  25       slew on 11 data pins at SS (0.331 ns against 0.32 ns),
+                                    clock slew 94.6 ps at TT on one leaf (60 ps allowed), record
+bermejo_attn TOP_VERDICT
+============ ============= ======== ============================================================
+
+The figures of the two partitions are listed below.
+
+================== ================ ================
+Figure             attn_slice       attn_scorer
+================== ================ ================
+Setup slack, SS    +15.5 ps         +6.9 ps
+Hold slack         +5.8 ps          +5.0 ps
+Static IR drop     0.263%           0.297%
+Power (workload)   77.3 mW          46.5 mW
+of it in macros    69.2 mW          38.6 mW
+Clock slew, worst  48.4 ps          94.6 ps
+Port skew          29.6 ps          34.8 ps
+DRC, LVS           pass             pass
+================== ================ ================
+
+The scorer's clock leaf ``clknet_leaf_70_core_clk_regs`` drives four
+registers, a dummy load and the clock pin of ``u_cmin_odd`` (25 fF), which
+the tree step joins to the nearest register leaf after the tree is built.
+That pin alone is more than half the leaf's 42 fF, so a macro clock pin
+needs a leaf buffer sized for it, or one of its own, in the next pass.

@@ -75,3 +75,38 @@ buffers with one or two loads and the delay buffers of latency balancing).
 Its detailed route was stopped twice at 40% of the first iteration, when
 free memory fell below 5 GB beside the partitions' routes (12 and 24 GB),
 so run 22 has no routed figures.
+
+4 Route on the final views
+==========================
+
+Run 23 took the top from synthesis through ``make finish`` on the views of
+slice run 20 and scorer run 21, at 8 threads. The figures of each stage,
+from the stage summaries, are given below.
+
+===================== ============ ============ ===========================
+Stage                 Setup SS     Hold FF      Note
+===================== ============ ============ ===========================
+Placement             +12.7 ps     --           ideal clocks
+Tree, after repair    +7.9 ps      +6.1 ps      8,449 hold buffers
+Global route          -58.8 ps     -9.9 ps      overflow 0 on every layer
+Global route, repair  +5.3 ps      +7.5 ps
+Detailed route        +15.9 ps     -14.8 ps     extracted, 0 violations
+Eco                   +14.4 ps     +4.7 ps      1,744 router violations
+===================== ============ ============ ===========================
+
+Global routing used 28% of M2, 33% of M4 and 25% of M6 without overflow,
+so DR-3 holds, and at placement the worst cut of the band carried 904
+wires on 2,121 tracks (43%, under the scorer's east end). After detailed
+routing the top's registers were clocked at a mean of 711.5 ps at SS, and
+the port registers lay within 34.7 ps of it (76.1 ps in the tree stage's
+placement estimate, where the refill write-data registers hang on two slow
+tree stages of 84 and 82 ps).
+
+The eco stage mended 134 hold endpoints (136 buffers) and 109 slew nets,
+and routed the nets of its 216 changed cells again. The router stopped
+twice with DRT-1231, on ``u_summary/slot[31]`` (SE) and on a result chunk
+register (SI), each beside a new hold buffer, and started again after the
+nets within 2 um lost their wires. The third start stalled at 1,744
+violations (914 metal spacing, 471 shorts, mostly on M1, M2 and M4) spread
+over the band and the east region, and the stage wrote that database. The
+routed database before the eco had none, with hold 14.8 ps short at FF.

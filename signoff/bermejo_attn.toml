@@ -55,3 +55,27 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are inserted after synthesis"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_config_receiver.acknowledge", "u_config_receiver.reload", "u_config_ring.request"]
+reason = "configuration handshake, each bit into a two-stage synchronizer (specification, section 3.3)"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_config_ring.shadow"]
+to     = ["u_config_receiver.pending"]
+reason = "shadow word held while the request is high, loaded after the request is synchronized"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_reset.u_core_sync.reset_n_out", "u_reset.u_core_sync.stage1"]
+reason = "asynchronous assertion, release through the core reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ring_rst_n"]
+to     = ["u_reset.u_ring_sync.reset_n_out", "u_reset.u_ring_sync.stage1"]
+reason = "asynchronous assertion, release through the ring reset synchronizer"

@@ -237,10 +237,11 @@ if {$highest != $limit} {
 # Scan chains, followed from each scan_in through buffers and partitions
 # A flop's output also feeds its functional logic, so the search goes
 # breadth first through buffers and inverters and takes the nearest scan
-# input, partition scan input or scan output.
+# input, partition scan input or scan output. Hold repair strings up to
+# a dozen buffers on one scan link at the top, so the search goes 64 deep.
 proc next_on_chain {start index} {
   set frontier [list $start]
-  for {set depth 0} {$depth < 6 && [llength $frontier]} {incr depth} {
+  for {set depth 0} {$depth < 64 && [llength $frontier]} {incr depth} {
     set further {}
     foreach net $frontier {
       foreach bterm [$net getBTerms] {
