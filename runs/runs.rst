@@ -42,4 +42,5 @@ No Level        Change                     Stage     WNS (ps) TNS (ns) Hold    D
 20 attn_slice   moved branches, port bufs  eco       +15.5    0.0      +5.8 FF 0   0        4,869      slice_route
 21 attn_scorer  ties per load, port bufs   eco       +6.9     0.0      +6.3 FF 0   0        9,655      scorer_route
 22 bermejo_attn scan budget 30%, old views route (G) +3.3     0.0      +7.3    --  0        --         top_route
+23 bermejo_attn final views, eco           eco       +14.4    0.0      +4.7 FF --  0        3,882      top_route
 == ============ ========================== ========= ======== ======== ======= === ======== ========== ============================

@@ -65,7 +65,10 @@ Level        Verdict       Passed   Items not passed
 attn_slice   SIGNOFF PASS  27       none, figures recorded with ``--record``
 attn_scorer  SIGNOFF OPEN  25       slew on 11 data pins at SS (0.331 ns against 0.32 ns),
                                     clock slew 94.6 ps at TT on one leaf (60 ps allowed), record
-bermejo_attn TOP_VERDICT
+bermejo_attn SIGNOFF FAIL  21       gate simulation (slice assertion at 1 ns), equivalence and
+                                    RTL (scorer scan_in pins, 23 softmax registers), crossings
+                                    (since listed), IR drop 3.64% VSS, clock slew 74 ps at TT,
+                                    slew on 105 pins, levels (scorer open), record
 ============ ============= ======== ============================================================
 
 The figures of the two partitions are listed below.
