@@ -3,7 +3,7 @@
 # Sign-off configuration of the top level
 # ============================================================================
 
-include = "signoff/bermejo_attn.limits.toml"
+include = ["signoff/bermejo_attn.limits.toml", "signoff/bermejo_attn.sources.toml"]
 design  = "designs/bermejo_attn.json"
 patience = 3
 

@@ -80,6 +80,11 @@ proc clock_leaf_nets {root_name} {
 }
 
 # Macro clock pins onto the nearest register leaf
+# Each macro takes a buffer of its own beside its clock pin, fed from the
+# net that feeds the nearest leaf buffer, so it is clocked at the level of
+# that leaf's registers. A macro clock pin (25 fF) joined to a leaf itself
+# took the leaf's slew at TT to 95 ps in the scorer.
+set macro_buffers 0
 foreach {pin root_name} $macro_clock_pins {
   lassign [$pin getAvgXY] found pin_x pin_y
   set best_net ""
@@ -97,9 +102,17 @@ foreach {pin root_name} $macro_clock_pins {
   if {$best_net eq ""} {
     error "cts: no register leaf below $root_name for [[$pin getInst] getName]"
   }
-  $pin connect $best_net
-  puts [format "Macro %s clock on %s, %.1f um from its driver" \
-    [[$pin getInst] getName] [$best_net getName] [expr {$best_distance / double($dbu)}]]
+  set leaf_buffer [[$best_net getFirstOutput] getInst]
+  set branch_net [[$leaf_buffer findITerm A] getNet]
+  set macro_name [[$pin getInst] getName]
+  $pin connect $branch_net
+  incr macro_buffers
+  insert_buffer -buffer_cell [[$leaf_buffer getMaster] getName] \
+    -load_pins [get_pins $macro_name/clk] \
+    -location [list [expr {$pin_x / double($dbu) - 3.0}] [expr {$pin_y / double($dbu)}]] \
+    -buffer_name clkbuf_macro_$macro_buffers -net_name clknet_macro_$macro_buffers
+  puts [format "Macro %s clock beside %s, %.1f um from it" \
+    $macro_name [$leaf_buffer getName] [expr {$best_distance / double($dbu)}]]
 }
 
 # Tree buffers far from their loads
@@ -169,7 +182,7 @@ close $summary
 # flat timing at the top (4 to 6 ps), and the fast corner's extracted wires.
 set setup_margin 10
 set hold_margin  10
-repair_design
+repair_electrical 20
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_hold $hold_margin -max_buffer_percent 20
 

@@ -48,7 +48,7 @@ set before [cell_states]
 set setup_margin 3
 set hold_margin  6
 global_route -start_incremental
-repair_design
+repair_electrical 10
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_hold $hold_margin
 
@@ -97,40 +97,25 @@ foreach inst [$block getInsts] {
 global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt
 
 # Detailed route of the changed nets
-# A pin that a neighbour's kept wires leave without an access point stops
-# the router (DRT-1231). The nets of every cell within 2 um of that pin's
-# cell then lose their wires too, and the route starts again.
-set dbu [$block getDefUnits]
-set reach [expr {2 * $dbu}]
-proc clear_neighbourhood {center} {
-  global block reach
-  set box [$center getBBox]
-  set x0 [expr {[$box xMin] - $reach}]
-  set y0 [expr {[$box yMin] - $reach}]
-  set x1 [expr {[$box xMax] + $reach}]
-  set y1 [expr {[$box yMax] + $reach}]
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} continue
-    set other [$inst getBBox]
-    if {[$other xMax] < $x0 || [$other xMin] > $x1 || [$other yMax] < $y0 || [$other yMin] > $y1} continue
-    add_nets $inst
-  }
-}
-
-set attempts 0
+# A pin that the kept wires of a neighbour leave without an access point
+# stops the router (DRT-1231). Every signal wire then comes off and the
+# level is routed again on its global routes. Clearing only the wires within
+# 2 um of that pin stalled the top at 1,744 violations after two restarts.
 set route_command [list detailed_route -output_drc $build/reports/eco_drc.rpt \
   -drc_report_iter_step 5 -verbose 1]
-while {[catch {tee -variable route_output $route_command} message]} {
-  incr attempts
-  if {$attempts > 6 || ![regexp {Pin (\S+)/([^/\s]+) does not have access point} $route_output -> inst_name pin_name]} {
+set attempts 0
+if {[catch {tee -variable route_output $route_command} message]} {
+  if {![regexp {does not have access point} $route_output]} {
     error "eco: detailed route failed: $message"
   }
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [string map {\\ ""} $inst_name]]
+  puts "eco: a pin has no access point, every signal net is routed again"
+  incr attempts
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    dict set changed_nets [$net getName] $net
   }
-  puts "eco: no access at $inst_name/$pin_name, routing the nets around it again"
-  clear_neighbourhood $inst
+  eval $route_command
 }
 set violation_count [drt::detailed_route_num_drvs]
 

@@ -248,7 +248,7 @@ estimate_parasitics -placement
 # The functional constraints hold scan_en at 0, and repair_design skips a
 # constant net, so the enable is freed while the design is repaired.
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_electrical 20
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin
 

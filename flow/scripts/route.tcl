@@ -44,27 +44,25 @@ puts $summary [format "%-32s %10d s" "Run time" [expr {$stage_time - $start_time
 close $summary
 
 # Repair at global route
-# Wires on the routed layers differ from the placement estimate, so setup
-# and hold are repaired again on the global routes before detailed routing.
-# The repair runs outside the router's incremental mode, which only takes in
-# the legalization. Repair inside it ran an edge usage below zero at the top
-# (GRT-0228, usage 65535).
+# Wires on the routed layers differ from the placement estimate, so slew,
+# setup and hold are repaired again on the global routes before detailed
+# routing. The repair runs outside the router's incremental mode, which only
+# takes in the legalization. Repair inside it ran an edge usage below zero
+# at the top (GRT-0228, usage 65535).
 set setup_margin 5
 set hold_margin  8
-if {[sta::worst_slack -max] < $setup_margin || [sta::worst_slack -min] < $hold_margin} {
-  repair_design
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-  repair_hold $hold_margin
-  global_route -start_incremental
-  detailed_placement
-  check_placement -verbose
-  global_route -end_incremental -congestion_report_file $build/reports/route_congestion_repair.rpt
-  estimate_parasitics -global_routing
-  set summary [open $summary_file a]
-  puts $summary "After repair at global route"
-  write_timing_summary $summary route
-  close $summary
-}
+repair_electrical 20
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_hold $hold_margin
+global_route -start_incremental
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $build/reports/route_congestion_repair.rpt
+estimate_parasitics -global_routing
+set summary [open $summary_file a]
+puts $summary "After repair at global route"
+write_timing_summary $summary route
+close $summary
 report_checks -path_delay max -scenes SS -group_path_count 5 -digits 1 > $build/reports/global_route.rpt
 report_checks -path_delay min -scenes FF -group_path_count 5 -digits 1 >> $build/reports/global_route.rpt
 

@@ -162,14 +162,26 @@ module attn_slice (
   end
 
   // The bank busy rule keeps refill writes away from banks that a pass reads.
+  // It holds from the first reset on, since registers power up in any state
+  // and the reset reaches the slice through two registers.
+`ifndef SYNTHESIS
+  bit reset_seen = 1'b0;
+
   always_ff @(posedge core_clk) begin
-    if (reset_n) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (reset_n && reset_seen) begin
       for (int k = 0; k < 4; k++) begin
         assert (!(key_read[k] && key_write[k]));
         assert (!(value_read[k] && value_write[k]));
       end
     end
   end
+`endif
 
   // Key banks
   sram_256x128 u_key_bank0 (

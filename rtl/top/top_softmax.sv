@@ -35,6 +35,7 @@ module top_softmax
 
   logic               scale_sign;
   logic               scale_zero;
+  logic [6:0]         mantissa;
   logic [7:0]         multiplier;
   logic [5:0]         scale_shift;
   logic [7:0]         exponent;
@@ -45,11 +46,15 @@ module top_softmax
   assign exponent     = (scale[14:7] == 8'd255) ? 8'd254 : scale[14:7];
   assign shift_amount = 10'sd150 - $signed({2'b00, exponent});
 
+  // The implicit leading one is a constant, not a register bit, so that
+  // synthesis has no register bit to fold into a constant.
+  assign multiplier = {1'b1, mantissa};
+
   always_ff @(posedge core_clk) begin
     if (start) begin
       scale_sign <= scale[15];
       scale_zero <= (scale[14:7] == 8'd0);
-      multiplier <= {1'b1, scale[6:0]};
+      mantissa   <= scale[6:0];
       if (shift_amount < 10'sd0) begin
         scale_shift <= 6'd0;
       end else if (shift_amount > 10'sd55) begin
