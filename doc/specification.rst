@@ -457,11 +457,19 @@ are their M6 straps, and the top's M7 straps drop onto them. The static drop
 limit of 2% is split as 1.2% inside a partition and 0.8% in the top, with
 6 mW for each 256x128 macro and 7 mW for each 64x256 macro.
 
+The top is fed where the chip's M8 mesh crosses its M7 straps. The block
+assumes one VDD and one VSS stripe on M8 every 21.6 um, with VSS 10.8 um
+above VDD and the first VDD stripe 5.4 um above the core's lower edge. The
+sign-off configuration names those crossings as the top's feed points, and
+a chip with a sparser mesh sees more drop than the top's figure.
+
 6.5 Clock
 ---------
 
 ``core_clk`` enters on the west edge. The top drives one clock pin per
-partition at the middle of its port edge, and each partition builds its own
-tree with the macros' clock pins on the register tree. The top's tree delays
+partition at the middle of its port edge, each from a buffer of its own
+beside the pin, and each partition builds its own tree with the macros'
+clock pins on the register tree. Each macro's clock pin has a buffer of its
+own, fed from the branch above the nearest register leaf. The top's tree delays
 its own registers to the partitions' insertion delay, so that the port
 registers of every level lie within 5% of the period of their mean arrival.

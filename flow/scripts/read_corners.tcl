@@ -63,23 +63,6 @@ proc repair_hold {margin args} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
-# Slew and capacitance repair with a margin
-# Placement and global-route estimates came out shorter than the routed
-# wires. Nets along the top's band were within the slew limit on the
-# estimate and reached 0.47 ns routed. A level may cap the wire length too.
-proc repair_electrical {margin} {
-  global max_wire_length
-  set args [list -slew_margin $margin -cap_margin $margin]
-  if {[info exists max_wire_length]} {
-    lappend args -max_wire_length $max_wire_length
-  }
-  repair_design {*}$args
-}
-
-if {[file exists flow/$::env(LEVEL)/repair.tcl]} {
-  source flow/$::env(LEVEL)/repair.tcl
-}
-
 # Routing layers of a level
 # Partitions route to M6, the top to M7.
 proc level_top_layer {level} {

@@ -75,3 +75,20 @@ proc read_hardened_liberty {level corner} {
     read_liberty [hardened_view $partition _[dict get $view_corner_names $corner].lib]
   }
 }
+
+# Slew and capacitance repair with a margin
+# Placement and global-route estimates came out shorter than the routed
+# wires. Nets along the top's band were within the slew limit on the
+# estimate and reached 0.47 ns routed. A level may cap the wire length too.
+proc repair_electrical {margin} {
+  global max_wire_length
+  set args [list -slew_margin $margin -cap_margin $margin]
+  if {[info exists max_wire_length]} {
+    lappend args -max_wire_length $max_wire_length
+  }
+  repair_design {*}$args
+}
+
+if {[info exists ::env(LEVEL)] && [file exists flow/$::env(LEVEL)/repair.tcl]} {
+  source flow/$::env(LEVEL)/repair.tcl
+}
