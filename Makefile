@@ -120,6 +120,7 @@ all-place:
 	for level in $(PARTITIONS); do $(MAKE) place LEVEL=$$level; done
 
 include flow/make/backend.mk
+include flow/make/equiv.mk
 include flow/make/latency.mk
 include flow/make/scan.mk
 include flow/make/timing.mk
@@ -194,7 +195,7 @@ test: bench mutants xcheck latency latency-fault
 # on each level and the project's own checks. Every step runs even after a
 # failure, so that one run lists every miss, and the target fails at the end.
 own_checks = scan-shift scan-shift-fault xcheck xcheck-netlist flat-timing flat-timing-fault \
-             check-final latency latency-fault
+             check-final latency latency-fault softmax-equiv softmax-equiv-fault
 
 signoff:
 	mkdir -p build; status=0; \
