@@ -115,3 +115,30 @@ Register arrivals now spread over 63.4 ps at SS after the eco (150 ps in
 run 17), and the port registers lie within 29.6 ps of the mean, against the
 limit of 53.6 ps. The eco stage inserted 45 hold buffers and 2 slew
 buffers, routed only their nets again and finished without a restart.
+
+6 Fifth route
+=============
+
+Run 24 took in four changes of the shared scripts. Each macro's clock pin
+has a buffer of its own beside it, fed from the branch above the nearest
+register leaf (8 buffers, 3.5 to 7.2 um from that leaf's buffer). Every
+slew and capacitance repair keeps a 20% margin (10% at the eco stage), and
+the repair at global route now runs whatever the slack. After DRT-1231 the
+eco stage routes every signal net again on its global routes. The figures
+of each stage, from the same summaries, are given below.
+
+===================== ============ ============ ===========================
+Stage                 Setup SS     Hold FF      Note
+===================== ============ ============ ===========================
+Tree, after repair    +8.3 ps      +8.8 ps      2,705 hold buffers
+Global route, repair  -23.6 ps     +8.1 ps      -49.8 ps before repair
+Detailed route        +6.6 ps      +3.2 ps      extracted, 0 violations
+Eco                   +6.2 ps      +6.1 ps      7 cells, 15 nets routed
+===================== ============ ============ ===========================
+
+The worst path at global route runs from the port register ``wt_weight_q[4]``
+through three wire buffers of the weight broadcast to the accumulators of
+the east lanes. Its launch clock arrives 100 ps after the capture clock, as
+the port registers stand at the edge. Setup ends 9.3 ps below run 20, still
+met. The full sign-off run of this layout gives SIGNOFF PASS with 28 checks
+(runs/signoff_runs.rst).

@@ -23,6 +23,15 @@ foreach corner {SS FF} {
   read_spef -corner $corner $build/6_route.spef
 }
 
+# Routing layers of the level
+# The router's layers live in the session, not the database. Without them
+# the scorer's full reroute put signal wires on M1 and ended with 318
+# spacing violations, 115 of them on M1.
+set top_layer [level_top_layer $level]
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_global_routing_layer_adjustment M2 0.30
+set_global_routing_layer_adjustment M3-$top_layer 0.20
+
 set block [ord::get_db_block]
 set summary_file $build/reports/eco_summary.rpt
 set summary [open $summary_file w]
