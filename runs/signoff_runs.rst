@@ -91,3 +91,28 @@ registers, a dummy load and the clock pin of ``u_cmin_odd`` (25 fF), which
 the tree step joins to the nearest register leaf after the tree is built.
 That pin alone is more than half the leaf's 42 fF, so a macro clock pin
 needs a leaf buffer sized for it, or one of its own, in the next pass.
+
+4 Third runs
+============
+
+Slice run 24 carries a buffer beside each macro clock pin, the 20% slew
+margin and the eco stage's routing layers. The full command gives SIGNOFF
+PASS with 28 checks, the gate simulations and the record among them, and
+its figures are recorded with ``--record``. They are listed below beside
+run 20.
+
+================== ================ ================
+Figure             run 20           run 24
+================== ================ ================
+Setup slack, SS    +15.5 ps         +6.2 ps
+Hold slack         +5.8 ps          +6.1 ps
+Static IR drop     0.263%           0.262%
+Power (workload)   77.3 mW          77.3 mW
+Clock slew, worst  48.4 ps          27.4 ps
+Port skew          29.6 ps          30.7 ps
+================== ================ ================
+
+The worst clock slew fell from 48.4 to 27.4 ps, since the macro clock pins
+no longer load the register leaves. The gate simulations of the top's run
+23, run again with the changed slice assertion and nothing else
+(``signoff run --only gatesim``), pass all 20 runs.
