@@ -1,15 +1,15 @@
 name,figure,value
 attn_slice,bench_pass_interval_cycles,166.9
 attn_slice,bench_slice_feed_pct,100
-attn_slice,cell_area_um2,4868.95
+attn_slice,cell_area_um2,4886.52
 attn_slice,core_area_um2,19630.5
 attn_slice,die_area_um2,19688.2
 attn_slice,excepted_endpoints,0
 attn_slice,exceptions,2
-attn_slice,hold_slack_ns,0.005821
+attn_slice,hold_slack_ns,0.006144
 attn_slice,period_ns,1.071
-attn_slice,power_mw,77.2766
-attn_slice,setup_slack_ns,0.01547
+attn_slice,power_mw,77.3236
+attn_slice,setup_slack_ns,0.006163
 attn_slice,synth_cells,37421
 attn_slice,timed_endpoints,11482
-attn_slice,wire_length_um,254358
+attn_slice,wire_length_um,254498
