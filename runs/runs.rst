@@ -44,4 +44,5 @@ No Level        Change                     Stage     WNS (ps) TNS (ns) Hold    D
 22 bermejo_attn scan budget 30%, old views route (G) +3.3     0.0      +7.3    --  0        --         top_route
 23 bermejo_attn final views, eco           eco       +14.4    0.0      +4.7 FF --  0        3,882      top_route
 24 attn_slice   macro clock buffers, margin eco       +6.2     0.0      +6.1 FF 0   0        4,887      slice_route
+25 attn_scorer  macro clock buffers, margin eco       +1.9     0.0      +5.2 FF 318 0        --         scorer_route
 == ============ ========================== ========= ======== ======== ======= === ======== ========== ============================

@@ -114,3 +114,31 @@ the threshold voltage of 4 cells, and 17 hold buffers followed. Only the
 nets of the 83 changed cells were routed again, and the router finished
 without a restart. Register arrivals spread over 65.1 ps at SS, and the
 port registers lie within 34.8 ps of the mean.
+
+6 Third route
+=============
+
+Run 25 took in the same script changes as slice run 24. Each macro's clock
+pin has a buffer of its own beside it (4 buffers, fed 18 to 29 um from the
+macros), every slew repair keeps a 20% margin, and the repair at global
+route runs whatever the slack. The figures of each stage are given below.
+
+===================== ============ ============ ===========================
+Stage                 Setup SS     Hold FF      Note
+===================== ============ ============ ===========================
+Tree, after repair    +8.9 ps      +9.2 ps      2,167 hold buffers
+Global route          -73.2 ps     -4.1 ps      overflow 0 on every layer
+Global route, repair  +4.6 ps      +8.2 ps
+Detailed route        -18.2 ps     -1.8 ps      extracted, 0 violations
+Eco                   +1.9 ps      +5.2 ps      33 cells, 318 violations
+===================== ============ ============ ===========================
+
+The eco stage's detailed route stopped on DRT-1231 at an ``XNOR2x1`` of the
+level-1 compressor of ``g_lane[1]`` group 3. Every signal net was then
+routed again on its global routes, which took 54 minutes and left 318
+violations, 272 of them metal spacing on M1 and M2, most against the
+supply rails and around the gated clock roots of the summary buffer. The
+same stage on the same database with the level's routing layers set gave
+the same 318, so the layers were not the cause. The route stage's own
+detailed route of the same design ends with none, so the difference lies
+in the eco session and is not yet found.

@@ -116,3 +116,10 @@ The worst clock slew fell from 48.4 to 27.4 ps, since the macro clock pins
 no longer load the register leaves. The gate simulations of the top's run
 23, run again with the changed slice assertion and nothing else
 (``signoff run --only gatesim``), pass all 20 runs.
+
+Scorer run 25 was judged by the full command too. Every check reported
+before this record was written passed, its slew and clock slew among them,
+except hold at SS, where two input port paths (``sum_data[43]`` to
+``sum_data_q[43]``) miss by 2.7 ps. Its IR drop, DRC, RTL and mutants
+checks had not reported when this record was written, so the run has no
+verdict here.
