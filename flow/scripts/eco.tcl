@@ -13,15 +13,22 @@ source flow/scripts/read_corners.tcl
 # Routed design at both corners, with its extracted wires
 read_corner_liberty $level {SS FF}
 read_db $build/6_route.odb
+foreach corner {SS FF} {
+  read_spef -corner $corner $build/6_route.spef
+}
+
+# The port budgets count from the register nearest the mean clock arrival,
+# which the constraints pick as they are read. Read before the parasitics,
+# they picked a register 13.7 ps later than sign-off's at the scorer, and a
+# port path with 11.0 ps of hold here missed by 2.7 ps at sign-off. Read
+# after them, as sign-off reads them, the same path read 1.9 ps better than
+# at sign-off, the rest being the second corner in the session.
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
-foreach corner {SS FF} {
-  read_spef -corner $corner $build/6_route.spef
-}
 
 # Routing layers of the level
 # The router's layers live in the session, not the database. Without them
@@ -107,26 +114,51 @@ global_route -end_incremental -congestion_report_file $build/reports/eco_congest
 
 # Detailed route of the changed nets
 # A pin that the kept wires of a neighbour leave without an access point
-# stops the router (DRT-1231). Every signal wire then comes off and the
-# level is routed again on its global routes. Clearing only the wires within
-# 2 um of that pin stalled the top at 1,744 violations after two restarts.
+# stops the router (DRT-1231). The nets of that pin's cell then lose their
+# wires and the router starts again, up to three times. After that every
+# signal wire comes off and the level is routed again on its global routes.
+# Clearing every wire within 2 um of the pin stalled the top at 1,744
+# violations after two restarts.
 set route_command [list detailed_route -output_drc $build/reports/eco_drc.rpt \
   -drc_report_iter_step 5 -verbose 1]
 set attempts 0
-if {[catch {tee -variable route_output $route_command} message]} {
-  if {![regexp {does not have access point} $route_output]} {
+set routed 0
+if {$changed_cells == 0} {
+  puts "eco: no cell changed, the routed wires stand"
+  set routed 1
+}
+while {!$routed} {
+  if {![catch {tee -variable route_output $route_command} message]} {
+    set routed 1
+    break
+  }
+  if {![regexp {Pin (\S+) does not have access point} $route_output -> pin_name]} {
     error "eco: detailed route failed: $message"
   }
-  puts "eco: a pin has no access point, every signal net is routed again"
   incr attempts
+  set inst [$block findInst [file dirname $pin_name]]
+  if {$attempts <= 3 && $inst ne "NULL"} {
+    puts "eco: $pin_name has no access point, the nets of [$inst getName] are routed again"
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      dict set changed_nets [$net getName] $net
+    }
+    continue
+  }
+  puts "eco: $pin_name has no access point, every signal net is routed again"
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
     odb::dbWire_destroy [$net getWire]
     dict set changed_nets [$net getName] $net
   }
   eval $route_command
+  set routed 1
 }
-set violation_count [drt::detailed_route_num_drvs]
+set violation_count [expr {$changed_cells == 0 ? 0 : [drt::detailed_route_num_drvs]}]
 
 write_db $build/6_eco.odb
 

@@ -29,10 +29,10 @@ foreach line [split [read $source_file] "\n"] {
 close $source_file
 close $view_file
 
+read_spef $build/6_final.spef
 set ::clock_tree_built 1
 read_sdc $view_sdc
 set_propagated_clock [all_clocks]
-read_spef $build/6_final.spef
 
 # The source latency is the top's, so it stays out of the view's arcs
 set_clock_latency -source 0 [all_clocks]
