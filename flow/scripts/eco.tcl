@@ -47,7 +47,7 @@ puts $summary "Before repair, extracted"
 write_timing_summary $summary route
 close $summary
 
-# Cells before repair, by name, master and location
+# Cells by name, master and location
 proc cell_states {} {
   global block
   set states [dict create]
@@ -56,118 +56,130 @@ proc cell_states {} {
   }
   return $states
 }
-set before [cell_states]
-
-# Repair
-# Slew and capacitance first, then setup, then hold. Each change is legalized and only the nets of changed cells are
-# routed again.
-set setup_margin 3
-set hold_margin  6
-global_route -start_incremental
-repair_electrical 10
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_hold $hold_margin
-
-# Legalization of new and resized cells
-# Every unchanged cell is locked, so that only new and resized cells move
-# and the routed wires of the rest stay valid.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED"} continue
-  if {![dict exists $before $name]} continue
-  if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
 
 # Nets of new, resized and moved cells lose their wires
 # Only these nets are routed again. Rerouting the neighbours of every changed
 # cell as well took 5,811 nets at the scorer and cost 8.5 ps of setup.
-proc add_nets {inst} {
+proc clear_nets {inst} {
   global changed_nets
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial]} continue
-    if {![dict exists $changed_nets [$net getName]] && [$net getWire] ne "NULL"} {
+    if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
     dict set changed_nets [$net getName] $net
   }
 }
 
-set after [cell_states]
-set changed_nets [dict create]
-set changed_cells 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} continue
-  incr changed_cells
-  add_nets $inst
-}
-global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt
-
-# Detailed route of the changed nets
+# One round of repair, legalization, routing and extraction
+# Slew and capacitance first, then setup, then hold. Every unchanged cell is
+# locked during legalization, so that only new and resized cells move and
+# the routed wires of the rest stay valid.
+#
 # A pin that the kept wires of a neighbour leave without an access point
 # stops the router (DRT-1231). The nets of that pin's cell then lose their
 # wires and the router starts again, up to three times. After that every
 # signal wire comes off and the level is routed again on its global routes.
 # Clearing every wire within 2 um of the pin stalled the top at 1,744
 # violations after two restarts.
-set route_command [list detailed_route -output_drc $build/reports/eco_drc.rpt \
-  -drc_report_iter_step 5 -verbose 1]
-set attempts 0
-set routed 0
-if {$changed_cells == 0} {
-  puts "eco: no cell changed, the routed wires stand"
-  set routed 1
-}
-while {!$routed} {
-  if {![catch {tee -variable route_output $route_command} message]} {
-    set routed 1
-    break
+proc repair_round {round} {
+  global block build platform_dir changed_nets changed_cells attempts violation_count
+  set setup_margin 3
+  set hold_margin  6
+  set before [cell_states]
+  global_route -start_incremental
+  repair_electrical 10
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  repair_hold $hold_margin
+
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    if {![dict exists $before $name]} continue
+    if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
-  if {![regexp {Pin (\S+) does not have access point} $route_output -> pin_name]} {
-    error "eco: detailed route failed: $message"
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
-  incr attempts
-  set inst [$block findInst [file dirname $pin_name]]
-  if {$attempts <= 3 && $inst ne "NULL"} {
-    puts "eco: $pin_name has no access point, the nets of [$inst getName] are routed again"
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial]} continue
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
+  check_placement -verbose
+
+  set after [cell_states]
+  set round_cells 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} continue
+    incr round_cells
+    clear_nets $inst
+  }
+  incr changed_cells $round_cells
+  global_route -end_incremental -congestion_report_file $build/reports/eco_congestion_$round.rpt
+
+  if {$round_cells == 0} {
+    puts "eco: round $round changed no cell, the routed wires stand"
+    return
+  }
+  set route_command [list detailed_route -output_drc $build/reports/eco_drc_$round.rpt \
+    -drc_report_iter_step 5 -verbose 1]
+  set restarts 0
+  while {[catch {tee -variable route_output $route_command} message]} {
+    if {![regexp {Pin (\S+) does not have access point} $route_output -> pin_name]} {
+      error "eco: detailed route failed: $message"
+    }
+    incr restarts
+    incr attempts
+    set inst [$block findInst [file dirname $pin_name]]
+    if {$restarts <= 3 && $inst ne "NULL"} {
+      puts "eco: $pin_name has no access point, the nets of [$inst getName] are routed again"
+      clear_nets $inst
+      continue
+    }
+    puts "eco: $pin_name has no access point, every signal net is routed again"
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+      odb::dbWire_destroy [$net getWire]
       dict set changed_nets [$net getName] $net
     }
-    continue
+    eval $route_command
+    break
   }
-  puts "eco: $pin_name has no access point, every signal net is routed again"
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
-    dict set changed_nets [$net getName] $net
-  }
-  eval $route_command
-  set routed 1
-}
-set violation_count [expr {$changed_cells == 0 ? 0 : [drt::detailed_route_num_drvs]}]
+  set violation_count [drt::detailed_route_num_drvs]
 
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build/6_eco.spef
+  foreach corner {SS FF} {
+    read_spef -corner $corner $build/6_eco.spef
+  }
+}
+
+# Repair rounds
+# Rerouting the changed nets can cost a few picoseconds on paths that the
+# round left with little margin. The scorer's first round ended 0.4 ps
+# short of setup at SS, so a second round runs whenever the first leaves a
+# miss at either corner.
+set changed_nets [dict create]
+set changed_cells 0
+set attempts 0
+set violation_count 0
+set rounds 1
+repair_round 1
+if {[sta::worst_slack -max -corner SS] < 0 || [sta::worst_slack -min -corner FF] < 0
+    || [sta::worst_slack -min -corner SS] < 0} {
+  set summary [open $summary_file a]
+  puts $summary "After the first round, extracted"
+  write_timing_summary $summary route
+  close $summary
+  incr rounds
+  repair_round 2
+}
+if {$changed_cells == 0} {
+  file copy -force $build/6_route.spef $build/6_eco.spef
+}
 write_db $build/6_eco.odb
-
-# Parasitics and timing
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/6_eco.spef
-foreach corner {SS FF} {
-  read_spef -corner $corner $build/6_eco.spef
-}
 
 set report $build/reports/eco.rpt
 report_checks -path_delay max -scenes SS -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 1 > $report
@@ -178,6 +190,7 @@ set summary [open $summary_file a]
 puts $summary "After repair and detailed route, extracted"
 write_timing_summary $summary route
 write_port_spread $summary core_clk 1071.0
+puts $summary [format "%-32s %10d" "Repair rounds" $rounds]
 puts $summary [format "%-32s %10d" "Changed cells" $changed_cells]
 puts $summary [format "%-32s %10d" "Nets routed again" [dict size $changed_nets]]
 puts $summary [format "%-32s %10d" "Router restarts" $attempts]
