@@ -165,9 +165,15 @@ proc repair_round {round} {
     break
   }
   set violation_count [drt::detailed_route_num_drvs]
+  write_db $build/6_eco.odb
 
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $build/6_eco.spef
+  # Extraction reorders every net's wire in the session's database, and a
+  # database written after it lost M2 shapes in the GDS (4,896 minimum-area
+  # and 3,000 spacing markers at the slice's sign-off, 3 shapes missing at
+  # LVS). The written database is therefore extracted in a session of its
+  # own.
+  exec openroad -no_init -exit -threads $::env(THREADS) flow/scripts/extract.tcl \
+    >@ stdout 2>@ stderr
   foreach corner {SS FF} {
     read_spef -corner $corner $build/6_eco.spef
   }
@@ -195,8 +201,8 @@ if {[sta::worst_slack -max -corner SS] < 0 || [sta::worst_slack -min -corner FF]
 }
 if {$changed_cells == 0} {
   file copy -force $build/6_route.spef $build/6_eco.spef
+  write_db $build/6_eco.odb
 }
-write_db $build/6_eco.odb
 
 set report $build/reports/eco.rpt
 report_checks -path_delay max -scenes SS -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 1 > $report
