@@ -140,5 +140,39 @@ violations, 272 of them metal spacing on M1 and M2, most against the
 supply rails and around the gated clock roots of the summary buffer. The
 same stage on the same database with the level's routing layers set gave
 the same 318, so the layers were not the cause. The route stage's own
-detailed route of the same design ends with none, so the difference lies
-in the eco session and is not yet found.
+detailed route of the same design ends with none. The cause lies in the
+clock roots' non-default rules (section 7).
+
+7 Eco stage causes
+==================
+
+Three causes in the eco stage were found after run 25, each by a run of
+its own.
+
+* **Hold at sign-off.** The eco stage read the constraints before the
+  parasitics. The port budgets count from the register nearest the mean
+  clock arrival, which the constraints pick as they are read, so the stage
+  picked ``u_buffer/u_data_even/g_beat[1].beat_summary[106]`` where
+  sign-off, reading the parasitics first, picked ``u_read/code_min[311]``.
+  An OpenSTA session on run 25's layout and sign-off's SS parasitics read
+  ``sum_data[43]`` at +11.0 ps of hold in the first order and -2.7 ps in the
+  second, as sign-off did. With both corners loaded and the parasitics
+  first it read -0.8 ps, so a second corner in the session costs about
+  2 ps of agreement.
+* **Router markers.** A detailed route started afresh on the route stage's
+  database, with no cell changed, read 259 violations after its first
+  pass, around the gated clock roots of the summary buffer. With the 48
+  non-default rules of the clock roots cleared, the same run read none.
+* **Broken GDS.** Extraction reorders every net's wire in the session's
+  database. A database written after an in-session extraction gave a slice
+  GDS that lost M2 shapes (section 7 of the slice route record). The eco
+  stage now writes its database straight after detailed routing and
+  extracts it in a session of its own.
+
+Run 27 (parasitics first, rules kept) ended with 315 router violations,
+setup 0.4 ps short at SS and hold +6.0 ps at FF. ``signoff run --only
+timing`` on that layout read setup -0.415 ps and hold +5.97 ps, so the hold
+miss of run 25 was gone. Its setup miss, from
+``g_lane[0].u_bound/lower_sum[7]`` to ``u_threshold/stage5_lower_max[18]``
+through an ``INVx1`` driving 15.9 fF at 250 ps of slew, led to the second
+repair round that the eco stage now runs whenever the first leaves a miss.

@@ -6,10 +6,10 @@ attn_slice,core_area_um2,19630.5
 attn_slice,die_area_um2,19688.2
 attn_slice,excepted_endpoints,0
 attn_slice,exceptions,2
-attn_slice,hold_slack_ns,0.006144
+attn_slice,hold_slack_ns,0.006131
 attn_slice,period_ns,1.071
-attn_slice,power_mw,77.3236
-attn_slice,setup_slack_ns,0.006163
+attn_slice,power_mw,77.3235
+attn_slice,setup_slack_ns,0.006608
 attn_slice,synth_cells,37421
 attn_slice,timed_endpoints,11482
-attn_slice,wire_length_um,254498
+attn_slice,wire_length_um,254496

@@ -142,3 +142,22 @@ the east lanes. Its launch clock arrives 100 ps after the capture clock, as
 the port registers stand at the edge. Setup ends 9.3 ps below run 20, still
 met. The full sign-off run of this layout gives SIGNOFF PASS with 28 checks
 (runs/signoff_runs.rst).
+
+7 Eco stage changes
+===================
+
+Run 26 read the parasitics before the constraints in the eco stage, as
+sign-off does. It changed the same 7 cells as run 24 and ended with the same
+figures (setup +6.2 ps, hold +6.1 ps), and the full sign-off run on it gave
+SIGNOFF PASS with 28 checks.
+
+Run 29 also cleared the clock roots' non-default rules in the eco stage
+(12 nets here) and wrote its database after an extraction in the same
+session. The router ended with no violation, setup +6.6 ps and hold
++6.1 ps. The full sign-off run failed routing, DRC and LVS on that GDS.
+Its routing check read 4,896 minimum-area markers on M2 and about 3,000
+corner-spacing markers, most of them along the top edge, and LVS found 3
+shapes of the database missing from the GDS. Extraction reorders every
+net's wire in the session's database, and only that database had been
+written after it. The eco stage now writes the database straight after
+detailed routing and extracts it in a session of its own.
