@@ -43,10 +43,12 @@ No Level        Change                     Stage     WNS (ps) TNS (ns) Hold    D
 21 attn_scorer  ties per load, port bufs   eco       +6.9     0.0      +6.3 FF 0   0        9,655      scorer_route
 22 bermejo_attn scan budget 30%, old views route (G) +3.3     0.0      +7.3    --  0        --         top_route
 23 bermejo_attn final views, eco           eco       +14.4    0.0      +4.7 FF --  0        3,882      top_route
-24 attn_slice   macro clock buffers, margin eco       +6.2     0.0      +6.1 FF 0   0        4,887      slice_route
-25 attn_scorer  macro clock buffers, margin eco       +1.9     0.0      +5.2 FF 318 0        --         scorer_route
+24 attn_slice   macro clock bufs, margin   eco       +6.2     0.0      +6.1 FF 0   0        4,887      slice_route
+25 attn_scorer  macro clock bufs, margin   eco       +1.9     0.0      +5.2 FF 318 0        --         scorer_route
 26 attn_slice   parasitics before SDC      eco       +6.2     0.0      +6.1 FF 0   0        4,887      slice_route
 27 attn_scorer  parasitics before SDC      eco       -0.4     -0.000   +6.0 FF 315 0        --         scorer_route
 28 bermejo_attn interim views, probe       route     +12.5    0.0      -23.9   0   0        --         top_route
 29 attn_slice   clock rules cleared at eco eco       +6.6     0.0      +6.1 FF 0   0        --         slice_route
+30 attn_slice   eco database before RCX    eco       +6.6     0.0      +6.1 FF 0   0        4,887      slice_route
+31 attn_scorer  eco database before RCX    eco       +0.3     0.0      +6.2 FF 45  0        --         scorer_route
 == ============ ========================== ========= ======== ======== ======= === ======== ========== ============================

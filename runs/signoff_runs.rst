@@ -121,5 +121,30 @@ Scorer run 25 was judged by the full command too. Every check reported
 before this record was written passed, its slew and clock slew among them,
 except hold at SS, where two input port paths (``sum_data[43]`` to
 ``sum_data_q[43]``) miss by 2.7 ps. Its IR drop, DRC, RTL and mutants
-checks had not reported when this record was written, so the run has no
-verdict here.
+checks had not reported when the run was stopped, so it has no verdict.
+Its DRC, judged alone afterwards (``--only drc``), passed on the deck's
+56 sampled windows.
+
+5 Fourth runs
+=============
+
+Slice run 30 and scorer run 31 come from the eco stage of commit
+``6e5444e`` (runs/scorer_route.rst, section 7). The slice's full run gives
+SIGNOFF PASS with 27 checks, the record written with ``--record``. Its
+figures are listed below beside run 24.
+
+================== ================ ================
+Figure             run 24           run 30
+================== ================ ================
+Setup slack, SS    +6.2 ps          +6.6 ps
+Hold slack         +6.1 ps          +6.1 ps
+Static IR drop     0.262%           0.262%
+Power (workload)   77.3 mW          77.3 mW
+Clock slew, worst  27.4 ps          27.4 ps
+Port skew          30.7 ps          30.6 ps
+================== ================ ================
+
+Run 29 of the slice, whose eco database was written after an in-session
+extraction, failed routing, DRC and LVS on its GDS. A ``--record`` run
+writes its figures whatever the verdict, and run 29's were committed once
+before run 30 wrote the same values again.

@@ -161,3 +161,8 @@ shapes of the database missing from the GDS. Extraction reorders every
 net's wire in the session's database, and only that database had been
 written after it. The eco stage now writes the database straight after
 detailed routing and extracts it in a session of its own.
+
+Run 30 took the scripts of commit ``6e5444e``. It changed the same 7 cells
+and ended with the same figures as run 29, and the full sign-off run gave
+SIGNOFF PASS with 27 checks. Its figures are recorded with ``--record``
+(setup +6.6 ps, hold +6.1 ps).

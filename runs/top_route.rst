@@ -110,3 +110,29 @@ nets within 2 um lost their wires. The third start stalled at 1,744
 violations (914 metal spacing, 471 shorts, mostly on M1, M2 and M4) spread
 over the band and the east region, and the stage wrote that database. The
 routed database before the eco had none, with hold 14.8 ps short at FF.
+
+5 Probe on interim views
+========================
+
+Run 28 took the top from floorplan through detailed routing on the slice
+views of run 26 and the scorer views of run 25, with the partition clock
+pin buffers, the ring clock's far-sink buffers and the 20% slew margin. The
+figures of each stage are given below.
+
+===================== ============ ============ ===========================
+Stage                 Setup SS     Hold FF      Note
+===================== ============ ============ ===========================
+Tree, after repair    +4.4 ps      +7.6 ps      7,700 hold buffers
+Global route          -61.3 ps     -5.2 ps
+Global route, repair  +5.8 ps      +7.7 ps
+Detailed route        +12.5 ps     -23.9 ps     extracted, 0 violations
+===================== ============ ============ ===========================
+
+Floorplan, power grid, placement and the tree took 7 minutes together, and
+the route stage 25 minutes. After detailed routing the mean clock arrival
+at SS fell from 739.9 to 692.0 ps, and the worst hold paths are scan links
+between result registers whose clocks arrive 88 ps apart at FF. The eco
+stage, then still with the clock roots' non-default rules, stopped twice on
+DRT-1231 (``u_query_loader/g_beat[2].beat_register[67]`` and
+``u_summary/slot[196]``) and stalled at 970 violations, and the run was
+stopped there.
