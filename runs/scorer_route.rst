@@ -176,3 +176,20 @@ miss of run 25 was gone. Its setup miss, from
 ``g_lane[0].u_bound/lower_sum[7]`` to ``u_threshold/stage5_lower_max[18]``
 through an ``INVx1`` driving 15.9 fF at 250 ps of slew, led to the second
 repair round that the eco stage now runs whenever the first leaves a miss.
+
+Run 31 took the scripts of commit ``6e5444e``. The eco stage cleared the
+48 non-default rules of the clock roots, changed 36 cells, met DRT-1231 on
+the same ``XNOR2x1`` pin once and passed it after clearing that cell's
+nets, and ended with 45 router violations after one repair round. The
+figures of the stage are given below.
+
+===================== ============ ============ ===========================
+Stage                 Setup SS     Hold FF      Note
+===================== ============ ============ ===========================
+Eco, before repair    -18.2 ps     -1.8 ps      hold -3.7 ps at SS
+Eco, after one round  +0.3 ps      +6.2 ps      36 cells, 75 nets routed
+===================== ============ ============ ===========================
+
+The full sign-off run read setup +0.27 ps and hold +6.2 ps, and its routing
+check read no violation. It gives SIGNOFF PASS with 27 checks
+(runs/signoff_runs.rst, section 5).
