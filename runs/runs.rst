@@ -51,4 +51,5 @@ No Level        Change                     Stage     WNS (ps) TNS (ns) Hold    D
 29 attn_slice   clock rules cleared at eco eco       +6.6     0.0      +6.1 FF 0   0        --         slice_route
 30 attn_slice   eco database before RCX    eco       +6.6     0.0      +6.1 FF 0   0        4,887      slice_route
 31 attn_scorer  eco database before RCX    eco       +0.3     0.0      +6.2 FF 45  0        --         scorer_route
+32 bermejo_attn views of runs 30 and 31    eco       +38.6    0.0      +4.8 FF 0   0        --         top_route
 == ============ ========================== ========= ======== ======== ======= === ======== ========== ============================

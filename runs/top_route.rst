@@ -136,3 +136,31 @@ stage, then still with the clock roots' non-default rules, stopped twice on
 DRT-1231 (``u_query_loader/g_beat[2].beat_register[67]`` and
 ``u_summary/slot[196]``) and stalled at 970 violations, and the run was
 stopped there.
+
+6 Route on the views of runs 30 and 31
+======================================
+
+Run 32 took the top from floorplan through ``make handoff`` on the views of
+slice run 30 and scorer run 31, with the scripts of commit ``6e5444e``, at
+8 threads. The figures of each stage, from the stage summaries, are given
+below.
+
+===================== ============ ============ ===========================
+Stage                 Setup SS     Hold FF      Note
+===================== ============ ============ ===========================
+Tree, after repair    +5.3 ps      +6.6 ps      8,153 hold buffers
+Global route          -59.0 ps     -11.1 ps     overflow 0 on every layer
+Global route, repair  +6.1 ps      +8.0 ps
+Detailed route        +25.6 ps     -14.3 ps     extracted, 0 violations
+Eco                   +38.6 ps     +4.8 ps      398 cells, 0 violations
+===================== ============ ============ ===========================
+
+Global routing used 28.6% of M2, 32.9% of M4 and 25.3% of M6 without
+overflow, so DR-3 holds. The eco stage read setup +38.6 ps before its
+repair, where the route stage had read +25.6 ps on the same database, since
+the route stage reads the constraints before the parasitics and so counts
+the port budgets from another register. The eco stage cleared 119
+non-default rules, inserted 367 hold buffers, and its router finished
+without a restart and without a violation in 11 minutes. After it the
+top's registers are clocked at a mean of 693.2 ps at SS, and the port
+registers lie within 42.7 ps of it, against 53.6 ps.
