@@ -166,3 +166,23 @@ Run 29 of the slice, whose eco database was written after an in-session
 extraction, failed routing, DRC and LVS on its GDS. A ``--record`` run
 writes its figures whatever the verdict, and run 29's were committed once
 before run 30 wrote the same values again.
+
+6 Top run 32
+============
+
+The top's run 32 was judged by the full command on the views of runs 30
+and 31. Setup and hold pass at every corner and mode, and so do the ring
+clock's slew, routing, LVS, the gate simulations and the mutants. The
+items that fail are listed below, each in signoff/pending.
+
+================== ==========================================================
+Item               Figure
+================== ==========================================================
+ir drop/VSS        5.83% (40.8 mV) on the band's lowest row, against 0.8%
+ir drop/VDD        1.24% (8.7 mV) inside slice 0, against 0.8%
+electrical slew    24 pins at SS, worst 0.344 ns, against 0.32 ns
+equiv, rtl macros  the 8 scorer ``scan_in`` pins (``tool:`` rows)
+rtl registers      35 softmax registers undecided (``tool:`` row)
+================== ==========================================================
+
+Setup reads +36.2 ps at SS and hold +4.8 ps at FF.
