@@ -30,6 +30,31 @@ source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
+# Partition views, early arcs
+# A partition's timing view holds a single arc per output, for both checks,
+# so at the top every hold path out of a partition arrived later than the
+# flat netlist has it. Over the 97 top endpoints fed by partition outputs in
+# run 32 the view read 13.1 to 16.0 ps more hold slack than flat timing at
+# FF, on output arcs of about 280 ps, and two paths met hold here and missed
+# it flat by 3.2 and 0.6 ps. On the partitions the constraints' early
+# derate of 0.95 is replaced here by 0.89, which takes 17 ps more off such
+# an arc, so that hold repair works against the flat figure.
+if {[dict exists $hardened_blocks $level]} {
+  foreach partition [dict get $hardened_blocks $level] {
+    set_timing_derate -early -cell_delay 0.89 [get_cells -filter "ref_name == $partition" *]
+  }
+}
+
+# Parasitics of changed nets
+# With no source named, the resizer judged every net it changed on wire-load
+# estimates (EST-0027), with no wire at all, and run 32's top inserted 367
+# hold buffers where the same repair on Steiner estimates inserted 120.
+# Named as placement, the extracted wires stand for unchanged nets and a
+# changed net is estimated on its Steiner tree. Named as detailed routing,
+# the resizer built its trees from global routes that no longer match the
+# routed nets (RSZ-0074).
+est::set_parasitics_src placement
+
 # Routing layers of the level
 # The router's layers live in the session, not the database. Without them
 # the scorer's full reroute put signal wires on M1 and ended with 318
@@ -89,6 +114,71 @@ proc clear_nets {inst} {
   }
 }
 
+# Drivers sized on their extracted wires
+# The resizer judges a net it changes on its own estimate. After the top's
+# repair, with that estimate named as placement as well, 25 band and refill
+# drivers still missed the 0.32 ns limit on their extracted wires, among
+# them a BUFx3 driving 58 fF of wire to two slices at 0.343 ns at SS. A cell
+# swap keeps the net's extracted wire in the session, so each driver of a
+# pin over its limit steps up through the larger cells of its family until
+# every cell pin of the net is 10% inside the limit. Partition pins carry
+# no slew limit, and their views take the slew in.
+proc size_slew_drivers {} {
+  global block
+  set margin 0.9
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -digits 4
+  set text [sta::redirect_string_end]
+  set drivers [dict create]
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+([0-9.]+)\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name limit]} continue
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      dict set drivers [get_full_name $driver] [expr {$limit * $margin}]
+    }
+  }
+  set resized 0
+  dict for {driver_name target} $drivers {
+    set driver [get_pins $driver_name]
+    set cell [get_cells -of_objects $driver]
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst eq "NULL" || [$inst isDoNotTouch] || [[$inst getMaster] isBlock]} continue
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.+)x([0-9]+)(f?)_ASAP7_75t_(R|L|SL)$} $master -> family size fast vt]} continue
+    if {[[sta::sta_to_db_net [get_nets -of_objects $driver]] getSigType] eq "CLOCK"} continue
+    set candidates [dict create]
+    foreach lib_cell [get_lib_cells -quiet */${family}x*_ASAP7_75t_$vt] {
+      set name [get_name $lib_cell]
+      if {![regexp {x([0-9]+)(f?)_ASAP7} $name -> other_size other_fast]} continue
+      if {$other_size < $size || ($other_size == $size && $other_fast ne "f")} continue
+      if {$name ne $master} {
+        dict set candidates $name [list $other_size $other_fast $name]
+      }
+    }
+    if {![dict size $candidates]} continue
+    set net_pins {}
+    foreach pin [get_pins -of_objects [get_nets -of_objects $driver]] {
+      if {![[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+        lappend net_pins $pin
+      }
+    }
+    foreach candidate [lsort -integer -index 0 [dict values $candidates]] {
+      replace_cell $cell [lindex $candidate 2]
+      set worst 0
+      foreach pin $net_pins {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+      }
+      if {$worst <= $target} break
+    }
+    puts "eco: $driver_name $master -> [[$inst getMaster] getName], [format %.1f $worst] ps"
+    incr resized
+  }
+  puts "eco: $resized drivers sized on their extracted wires"
+}
+
 # One round of repair, legalization, routing and extraction
 # Slew and capacitance first, then setup, then hold. Every unchanged cell is
 # locked during legalization, so that only new and resized cells move and
@@ -106,6 +196,7 @@ proc repair_round {round} {
   set hold_margin  6
   set before [cell_states]
   global_route -start_incremental
+  size_slew_drivers
   repair_electrical 10
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
   repair_hold $hold_margin
@@ -183,15 +274,19 @@ proc repair_round {round} {
 # Rerouting the changed nets can cost a few picoseconds on paths that the
 # round left with little margin. The scorer's first round ended 0.4 ps
 # short of setup at SS, so a second round runs whenever the first leaves a
-# miss at either corner.
+# timing, slew or capacitance miss at either corner on the extracted wires.
+proc round_misses {} {
+  return [expr {[sta::worst_slack -max -corner SS] < 0 || [sta::worst_slack -min -corner FF] < 0
+    || [sta::worst_slack -min -corner SS] < 0 || [sta::max_slew_violation_count] > 0
+    || [sta::max_capacitance_violation_count] > 0}]
+}
 set changed_nets [dict create]
 set changed_cells 0
 set attempts 0
 set violation_count 0
 set rounds 1
 repair_round 1
-if {[sta::worst_slack -max -corner SS] < 0 || [sta::worst_slack -min -corner FF] < 0
-    || [sta::worst_slack -min -corner SS] < 0} {
+if {[round_misses]} {
   set summary [open $summary_file a]
   puts $summary "After the first round, extracted"
   write_timing_summary $summary route
@@ -213,6 +308,8 @@ set summary [open $summary_file a]
 puts $summary "After repair and detailed route, extracted"
 write_timing_summary $summary route
 write_port_spread $summary core_clk 1071.0
+puts $summary [format "%-32s %10d" "Slew violations" [sta::max_slew_violation_count]]
+puts $summary [format "%-32s %10d" "Capacitance violations" [sta::max_capacitance_violation_count]]
 puts $summary [format "%-32s %10d" "Repair rounds" $rounds]
 puts $summary [format "%-32s %10d" "Changed cells" $changed_cells]
 puts $summary [format "%-32s %10d" "Nets routed again" [dict size $changed_nets]]
