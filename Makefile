@@ -28,7 +28,7 @@ STAMPS     = $(BUILD)/stamps
 # The stage scripts find their level and folder here
 export LEVEL BUILD THREADS
 
-.PHONY: synth floorplan pdn place all-place early bench mutants check-placed check-faults xcheck test signoff clean
+.PHONY: synth floorplan pdn place all-place early bench mutants check-placed check-faults xcheck test signoff power-sources clean
 
 # ============================================================================
 # Content stamps
@@ -204,6 +204,7 @@ signoff:
 	done; \
 	for level in $(PARTITIONS); do wait -n || status=1; done; \
 	$(MAKE) handoff LEVEL=bermejo_attn > build/signoff_bermejo_attn.log 2>&1 || status=1; \
+	$(MAKE) power-sources || status=1; \
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml -j $(JOBS) --out build/signoff/$$level.full || status=1; \
 	done; \
@@ -211,6 +212,13 @@ signoff:
 	  $(MAKE) $$check || { echo "SIGNOFF SCRIPT FAIL: $$check"; status=1; }; \
 	done; \
 	exit $$status
+
+# Feed points of the top grid under a chip M8 mesh, written into the
+# sign-off configuration from the top's routed database
+power-sources:
+	BUILD=build/bermejo_attn OUT_FILE=signoff/bermejo_attn.sources.toml \
+	  openroad -exit -no_init flow/scripts/power_sources.tcl > build/bermejo_attn/logs/power_sources.log 2>&1
+	grep -E "^(VDD|VSS):" build/bermejo_attn/logs/power_sources.log
 
 clean:
 	rm -rf $(BUILD)
