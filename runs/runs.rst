@@ -52,4 +52,7 @@ No Level        Change                     Stage     WNS (ps) TNS (ns) Hold    D
 30 attn_slice   eco database before RCX    eco       +6.6     0.0      +6.1 FF 0   0        4,887      slice_route
 31 attn_scorer  eco database before RCX    eco       +0.3     0.0      +6.2 FF 45  0        --         scorer_route
 32 bermejo_attn views of runs 30 and 31    eco       +38.6    0.0      +4.8 FF 0   0        --         top_route
+33 bermejo_attn M7 at 5.4 um, slew sizing  eco       +30.9    0.0      +5.0 FF 0   0        --         top_route
+34 attn_slice   eco on Steiner, cut pins   eco       +6.6     0.0      +6.1 FF 0   0        4,886      slice_route
+35 attn_scorer  eco on Steiner, cut pins   eco       +6.4     0.0      +3.3 FF 58  0        9,777      scorer_route
 == ============ ========================== ========= ======== ======== ======= === ======== ========== ============================

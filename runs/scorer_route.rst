@@ -193,3 +193,21 @@ Eco, after one round  +0.3 ps      +6.2 ps      36 cells, 75 nets routed
 The full sign-off run read setup +0.27 ps and hold +6.2 ps, and its routing
 check read no violation. It gives SIGNOFF PASS with 27 checks
 (runs/signoff_runs.rst, section 5).
+
+Run 35 took the eco stage of commit ``3058ee0`` and the partition views of
+commit ``57064a1``. The eco stage sized one driver on its extracted wire
+(``_507_``, ``INVx3`` to ``INVx4``), met DRT-1231 on the same ``XNOR2x1`` pin
+once, and ended its first round 2.4 ps short of setup at SS, so a second
+round ran. The figures of the stage are given below.
+
+===================== ============ ============ ===========================
+Stage                 Setup SS     Hold FF      Note
+===================== ============ ============ ===========================
+Eco, after one round  -2.4 ps      +3.0 ps      hold +13.1 ps at SS
+Eco, after two rounds +6.4 ps      +3.3 ps      42 cells, 87 nets routed
+===================== ============ ============ ===========================
+
+The stage took 60 minutes and ended with 58 router violations. The full
+sign-off run read setup +6.42 ps and hold +3.33 ps, and its routing check
+read no violation. It gives SIGNOFF PASS with 27 checks, and its figures
+are recorded (46.6 mW, IR drop 0.297%).

@@ -1,27 +1,27 @@
 name,figure,value
-attn_scorer,cell_area_um2,9774.26
+attn_scorer,cell_area_um2,9777.48
 attn_scorer,core_area_um2,24491.3
 attn_scorer,die_area_um2,24675.5
 attn_scorer,excepted_endpoints,0
 attn_scorer,exceptions,2
-attn_scorer,hold_slack_ns,0.006204
+attn_scorer,hold_slack_ns,0.003329
 attn_scorer,period_ns,1.071
-attn_scorer,power_mw,46.6248
-attn_scorer,setup_slack_ns,0.000273
+attn_scorer,power_mw,46.629
+attn_scorer,setup_slack_ns,0.006416
 attn_scorer,synth_cells,58702
 attn_scorer,timed_endpoints,24614
-attn_scorer,wire_length_um,519612
+attn_scorer,wire_length_um,519639
 attn_slice,bench_pass_interval_cycles,166.9
 attn_slice,bench_slice_feed_pct,100
-attn_slice,cell_area_um2,4886.52
+attn_slice,cell_area_um2,4886.49
 attn_slice,core_area_um2,19630.5
 attn_slice,die_area_um2,19688.2
 attn_slice,excepted_endpoints,0
 attn_slice,exceptions,2
-attn_slice,hold_slack_ns,0.006131
+attn_slice,hold_slack_ns,0.006133
 attn_slice,period_ns,1.071
 attn_slice,power_mw,77.3235
-attn_slice,setup_slack_ns,0.006608
+attn_slice,setup_slack_ns,0.00661
 attn_slice,synth_cells,37421
 attn_slice,timed_endpoints,11482
-attn_slice,wire_length_um,254496
+attn_slice,wire_length_um,254501

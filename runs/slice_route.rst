@@ -166,3 +166,11 @@ Run 30 took the scripts of commit ``6e5444e``. It changed the same 7 cells
 and ended with the same figures as run 29, and the full sign-off run gave
 SIGNOFF PASS with 27 checks. Its figures are recorded with ``--record``
 (setup +6.6 ps, hold +6.1 ps).
+
+Run 34 took the eco stage of commit ``3058ee0``, whose resizer estimates a
+changed net on its Steiner tree and which sizes slew drivers on their
+extracted wires first, and the partition views of commit ``57064a1``. It
+sized one driver (``AO21x1`` to ``AO21x2``, 177 ps), changed 6 cells and
+ended with setup +6.6 ps and hold +6.1 ps, in 812 s. The full sign-off run
+gave SIGNOFF PASS with 27 checks, and its figures are recorded (setup
++6.61 ps, hold +6.13 ps, 77.3 mW).

@@ -164,3 +164,36 @@ non-default rules, inserted 367 hold buffers, and its router finished
 without a restart and without a violation in 11 minutes. After it the
 top's registers are clocked at a mean of 693.2 ps at SS, and the port
 registers lie within 42.7 ps of it, against 53.6 ps.
+
+7 Probe of the new grid and eco stage
+=====================================
+
+Run 33 took the top from floorplan through the route stage on the views of
+runs 30 and 31, with the M7 straps at 5.4 um and the band-side keep-out of
+0.54 um (commit ``201b46a``). Its eco and finish stages ran in a folder of
+their own with the eco stage of commit ``3058ee0``, and the sign-off
+command judged that layout with ``--only ir,electrical,slack,clocks``. The
+figures of each stage are given below.
+
+===================== ============ ============ ===========================
+Stage                 Setup SS     Hold FF      Note
+===================== ============ ============ ===========================
+Global route          -58.7 ps     -14.0 ps     overflow 0, M7 unused
+Global route, repair  +6.5 ps      +7.8 ps
+Detailed route        +31.8 ps     -17.5 ps     extracted, 0 violations
+Eco                   +30.9 ps     +5.0 ps      468 cells, 0 violations
+===================== ============ ============ ===========================
+
+The eco stage sized 44 band and refill drivers on their extracted wires,
+and inserted 422 hold buffers against the partitions' derated views. The
+sign-off run found no slew miss (worst 0.3198 ns at SS), setup +27.1 ps,
+hold +5.0 ps and clock slew 57.1 ps at TT. Flat timing at FF on this
+layout read hold +5.0 ps, where run 32 read -3.2 ps. The drop on the
+band's lowest VSS rail was gone, and the scorer read 1.10% on VDD and
+1.24% on VSS. The slices read no drop, since the solver's script gave them
+0.0 W while a slice sign-off run had emptied the slice's folder. The
+scorer carried its 46.6 mW of run 31.
+Of the scorer's 7.7 mV on VDD, 4.0 mV lay on the 1.0 um of its M6 pins
+between the nearest strap and the pins' middles, where the solver draws a
+partition's current. The partitions' supply pins were therefore cut at
+their via rows (commit ``57064a1``).
