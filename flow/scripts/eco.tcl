@@ -192,7 +192,16 @@ proc size_slew_drivers {} {
 # violations after two restarts.
 proc repair_round {round} {
   global block build platform_dir changed_nets changed_cells attempts violation_count
+  global hardened_blocks level
   set setup_margin 3
+  # The top's port budgets count from the mean clock arrival of its own
+  # registers, which flat timing, counting the partitions' registers too,
+  # puts 26.7 ps earlier. Run 36 read result_valid at +18.5 ps here and
+  # -8.1 ps flat. The top repairs setup to 40 ps, which in run 36 took in
+  # five endpoints, two of them ports.
+  if {[dict exists $hardened_blocks $level]} {
+    set setup_margin 40
+  }
   set hold_margin  6
   set before [cell_states]
   global_route -start_incremental
