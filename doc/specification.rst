@@ -463,6 +463,11 @@ above VDD and the first VDD stripe 5.4 um above the core's lower edge. The
 sign-off configuration names those crossings as the top's feed points, and
 a chip with a sparser mesh sees more drop than the top's figure.
 
+The top's M7 straps stand in VDD and VSS pairs every 5.4 um. A partition's
+LEF view writes each M6 supply pin as one rectangle per via row of its own
+grid under it, so that the top's drop analysis draws the partition's
+current along its pins and not from their middles and ends alone.
+
 6.5 Clock
 ---------
 

@@ -55,4 +55,6 @@ No Level        Change                     Stage     WNS (ps) TNS (ns) Hold    D
 33 bermejo_attn M7 at 5.4 um, slew sizing  eco       +30.9    0.0      +5.0 FF 0   0        --         top_route
 34 attn_slice   eco on Steiner, cut pins   eco       +6.6     0.0      +6.1 FF 0   0        4,886      slice_route
 35 attn_scorer  eco on Steiner, cut pins   eco       +6.4     0.0      +3.3 FF 58  0        9,777      scorer_route
+36 bermejo_attn views of runs 34 and 35    eco       +18.4    0.0      +4.5 FF 0   0        3,943      top_route
+37 bermejo_attn eco setup margin 40 ps     eco       +31.8    0.0      +4.5 FF 0   0        3,943      top_route
 == ============ ========================== ========= ======== ======== ======= === ======== ========== ============================

@@ -192,3 +192,49 @@ SIGNOFF FAIL only because the two ring clock slew rows still stood in
 signoff/pending while nothing failed under them, and they were then
 removed. With the rows above open, the top is not signed off and its
 figures are not recorded.
+
+7 Slice run 34 and scorer run 35
+================================
+
+The partitions were built again with the eco stage that sizes slew drivers
+on their extracted wires and the views whose supply pins are cut at their
+via rows. Both give SIGNOFF PASS with 27 checks, and both were run with
+``--record``. Their figures are listed below.
+
+================== ================ ================
+Figure             slice run 34     scorer run 35
+================== ================ ================
+Setup slack, SS    +6.61 ps         +6.42 ps
+Hold slack         +6.13 ps         +3.33 ps
+Static IR drop     0.262%           0.297%
+Power (workload)   77.3 mW          46.6 mW
+Clock slew, worst  27.4 ps          54.8 ps
+Port skew          30.6 ps          32.4 ps
+================== ================ ================
+
+8 Top runs 36 and 37
+====================
+
+The top's run 36 was judged by the full command on the views of runs 34
+and 35, and run 37, with the top's 40 ps eco setup margin, again with
+``--record``. Both give SIGNOFF OPEN: every check passes but ``equiv`` and
+``rtl``, whose only failing items are the three ``tool:`` rows of
+signoff/pending (the eight scorer ``scan_in`` pins and 35 undecided softmax
+registers). The rows for IR drop, slew and the record were removed before
+run 36, and nothing failed under them. The figures are listed below.
+
+================== ================ ================
+Figure             run 36           run 37
+================== ================ ================
+Setup slack, SS    +18.5 ps         +31.9 ps
+Hold slack, FF     +4.55 ps         +4.55 ps
+Static IR drop     0.28%, 0.24%     0.28%, 0.24%
+Power (workload)   364.2 mW         364.2 mW
+Clock slew, worst  not read         52.1 ps at TT
+Port skew, SS      not read         33.3 ps
+================== ================ ================
+
+The IR drop is given for VDD and VSS, against 0.8%. Run 36's clock figures
+were not read before run 37 emptied the same report folder. Flat timing
+(``make flat-timing``) on run 36 read setup 8.1 ps short at SS on
+``result_valid``, and on run 37 setup +2.8 ps at SS and hold +3.3 ps at FF.

@@ -197,3 +197,35 @@ Of the scorer's 7.7 mV on VDD, 4.0 mV lay on the 1.0 um of its M6 pins
 between the nearest strap and the pins' middles, where the solver draws a
 partition's current. The partitions' supply pins were therefore cut at
 their via rows (commit ``57064a1``).
+
+8 Route on the views of runs 34 and 35
+======================================
+
+Run 36 took the top from floorplan through ``make finish`` on the views of
+slice run 34 and scorer run 35, whose supply pins are cut at their via
+rows, with the scripts of commit ``57064a1`` at 8 threads. Run 37 repeated
+its eco and finish stages with the top's 40 ps setup margin (commit
+``1aa3cb9``). The figures of each stage, from the stage summaries, are given
+below.
+
+===================== ============ ============ ===========================
+Stage                 Setup SS     Hold FF      Note
+===================== ============ ============ ===========================
+Tree, after repair    +7.5 ps      +7.5 ps      9,241 hold buffers
+Global route          -50.9 ps     -9.3 ps      overflow 0 on every layer
+Global route, repair  +5.3 ps      +8.0 ps
+Detailed route        +29.2 ps     -14.0 ps     extracted, 0 violations
+Eco, run 36           +18.4 ps     +4.5 ps      170 cells, two rounds
+Eco, run 37           +31.8 ps     +4.5 ps      173 cells, two rounds
+===================== ============ ============ ===========================
+
+Global routing used 28.8% of M2, 32.7% of M4 and 25.6% of M6, and none
+of M7, without overflow. In run 36 the eco stage sized 57 drivers on their
+extracted wires and inserted 13 hold buffers against the derated views.
+Its first round left one driver over the slew limit, so a second round
+sized it and ended with no slew miss and no router violation. The full
+sign-off run on run 36 passed every check but the three ``tool:`` rows,
+with IR drop 0.28% on VDD and 0.24% on VSS. Flat timing on it read hold
++3.3 ps at FF, and setup 8.1 ps short at SS on ``result_valid``, whose
+budget counts from a register 26.7 ps earlier in the flat netlist than in
+the top's own, which led to the top's setup margin of run 37.
