@@ -149,7 +149,9 @@ Chains 0 to 7 run on ``core_clk`` from ``scan_in[i]`` through the top's own
 registers, the scorer and slices 0 to 3 in that order, to ``scan_out[i]``.
 Chain 8 holds the registers on ``ring_clk``. Shift mode has ``scan_en`` high
 and both clocks at 10 ns. In functional mode ``scan_en`` is low and the scan
-ports carry no data. Their paths are still timed in that mode, against 30% of
+ports carry no data. The top gates the scorer's ``scan_in`` with ``scan_en``,
+so that in functional mode the last register of the top's segment does not
+toggle the scorer's scan inputs. Their paths are still timed in that mode, against 30% of
 the period outside the block on ``scan_in`` and ``scan_out``.
 
 3 Partition ``attn_scorer``

@@ -124,14 +124,28 @@ if {$scan_step eq "stitch"} {
   }
 
   # Chain ends
-  # Chain i begins at scan_in[i]. A partition ends it at scan_out[i]; the top
-  # ends its own part at the scorer's scan_in[i], which the RTL chains on
-  # through the slices to scan_out[i].
+  # Chain i begins at scan_in[i]. A partition ends it at scan_out[i]. The top
+  # ends its own part at the gate that the RTL puts between scan_in[i] and the
+  # scorer's scan_in[i], found as the first load past any buffers, and the RTL
+  # chains on through the slices to scan_out[i].
   set chain_ends {}
   for {set chain 0} {$chain < $core_chains} {incr chain} {
     set start [$block findBTerm "scan_in\[$chain\]"]
     if {$top eq "bermejo_attn"} {
-      set end [[$block findInst u_scorer] findITerm "scan_in\[$chain\]"]
+      set net [$start getNet]
+      while 1 {
+        set loads {}
+        foreach pin [$net getITerms] {
+          if {[$pin isInputSignal]} { lappend loads $pin }
+        }
+        if {[llength $loads] != 1} {
+          error "scan_insert: scan_in\[$chain\] reaches [llength $loads] loads on [$net getName], not one gate"
+        }
+        set end [lindex $loads 0]
+        if {![string match BUF* [[[$end getInst] getMaster] getName]]} break
+        set net [[[$end getInst] findITerm Y] getNet]
+      }
+      puts "scan_insert: chain $chain ends at [[$end getInst] getName]/[[$end getMTerm] getName]"
     } else {
       set end [$block findBTerm "scan_out\[$chain\]"]
     }

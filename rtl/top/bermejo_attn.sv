@@ -244,17 +244,24 @@ module bermejo_attn
   // Scorer
   // ==========================================================================
 
+  // Scorer scan inputs
+  // Scan insertion puts the top's own segment of each chain ahead of the
+  // scorer. Held low outside shift, the last flop of that segment does not
+  // toggle the scorer's scan inputs in functional operation.
+  logic [7:0]             scorer_scan_in;
   logic [7:0]             scorer_scan_out;
   logic                   iss_valid;
   logic [TOKEN_WIDTH-1:0] iss_token;
   logic                   iss_first;
   logic                   iss_end;
 
+  assign scorer_scan_in = scan_in[7:0] & {8{scan_en}};
+
   attn_scorer u_scorer (
     .core_clk        (core_clk),
     .rst_n           (partition_rst_n),
     .scan_en         (scan_en),
-    .scan_in         (scan_in[7:0]),
+    .scan_in         (scorer_scan_in),
     .scan_out        (scorer_scan_out),
     .qry_valid       (qry_scorer_valid),
     .qry_last        (qry_last),

@@ -20,7 +20,8 @@ proc fail {message} {
 # ============================================================================
 
 # Only the cells a chain can pass through are kept: scan flops, buffers,
-# inverters, partitions and macros. Every other cell is functional logic.
+# inverters, AND gates, partitions and macros. Every other cell is functional
+# logic. An AND gate passes the chain only where its other input is scan_en.
 
 proc net_name {text} {
   set text [string trim $text]
@@ -101,7 +102,7 @@ foreach file $netlists {
       default {
         if {![regexp {^(\S+)\s+(\\\S+|\S+)\s*\((.*)\)$} $statement -> cell instance pins]} continue
         set instance [net_name $instance]
-        if {[regexp {^(SDF|BUF|HB|INV|CKINV)} $cell] || ![string match *_ASAP7_75t_* $cell]} {
+        if {[regexp {^(SDF|BUF|HB|INV|CKINV|AND2x)} $cell] || ![string match *_ASAP7_75t_* $cell]} {
           set connections {}
           foreach {- pin expression} [regexp -all -inline {\.(\w+)\s*\(([^()]*)\)} $pins] {
             dict set connections $pin [bits $expression]
@@ -128,8 +129,24 @@ proc is_partition {cell} {
   return [expr {$cell in $modules}]
 }
 
+# Net that drives a net through buffers only
+proc buffer_source {module net} {
+  upvar #0 source_$module source
+  while {[info exists source($net)]} {
+    set net $source($net)
+  }
+  return $net
+}
+
 proc index_loads {module} {
-  upvar #0 cells_$module cells cell_$module cell loads_$module loads
+  upvar #0 cells_$module cells cell_$module cell loads_$module loads source_$module source
+  array set source {}
+  foreach instance $cells {
+    lassign $cell($instance) type connections
+    if {[regexp {^(BUF|HB)} $type] && [dict exists $connections A] && [dict exists $connections Y]} {
+      set source([root $module [lindex [dict get $connections Y] 0]]) [root $module [lindex [dict get $connections A] 0]]
+    }
+  }
   foreach instance $cells {
     lassign $cell($instance) type connections
     if {[string match SDF* $type]} {
@@ -143,6 +160,14 @@ proc index_loads {module} {
       for {set bit 0} {$bit < $width} {incr bit} {
         set net [lindex $nets [expr {$width - 1 - $bit}]]
         lappend loads([root $module $net]) [list $instance scan_in\[$bit\] 0]
+      }
+    } elseif {[string match AND2x* $type]} {
+      foreach {data enable} {A B B A} {
+        set enable_net [buffer_source $module [root $module [lindex [dict get $connections $enable] 0]]]
+        if {$enable_net eq "scan_en"} {
+          lappend loads([root $module [lindex [dict get $connections $data] 0]]) [list $instance $data 0]
+          break
+        }
       }
     } elseif {![dict exists $connections A] || ![dict exists $connections Y]} {
       continue
