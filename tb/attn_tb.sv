@@ -1277,6 +1277,8 @@ module attn_tb;
 
   task automatic run_framing();
     int length;
+    int dropped_before;
+    int staged_before;
     reset_all();
     ring_write(16'($urandom_range(4000)), 1'b1);
     for (int b = 0; b < 128; b++) push_block(b, KIND_CENTER);
@@ -1284,7 +1286,7 @@ module attn_tb;
     settle();
 
     // Malformed queries, each followed by a well-formed one
-    for (int kind = 0; kind < 4; kind++) begin
+    for (int kind = 0; kind < 5; kind++) begin
       make_random_query();
       case (kind)
         0: begin
@@ -1296,13 +1298,18 @@ module attn_tb;
           push_query_beat(query_beat(4, 16'h3c00, 64), 1'b1);
         end
         2: push_query(0, 16'h3c00);
-        default: push_query(1025, 16'h3c00);
+        3: push_query(1025, 16'h3c00);
+        // Ten beats, whose last five alone would form a well-formed query
+        default: begin
+          for (int beat = 0; beat < 5; beat++) push_query_beat(query_beat(beat, 16'h3c00, 64), 1'b0);
+          for (int beat = 0; beat < 5; beat++) push_query_beat(query_beat(beat, 16'h3c00, 64), beat == 4);
+        end
       endcase
       make_random_query();
       push_query($urandom_range(1024, 1), random_scale(100, 122));
       wait_idle();
     end
-    if (queries_dropped != 4) fail($sformatf("%0d queries were dropped, 4 were malformed", queries_dropped));
+    if (queries_dropped != 5) fail($sformatf("%0d queries were dropped, 5 were malformed", queries_dropped));
 
     // Malformed packets leave their blocks invalid
     make_block(KIND_CENTER);
@@ -1322,6 +1329,16 @@ module attn_tb;
     wait_cycles(40);
     make_random_query();
     push_query(512, random_scale(100, 122));
+    wait_idle();
+
+    // A packet of 64 beats, whose refill_tlast falls on beat 31 of its
+    // second half, leaves its block invalid
+    make_block(KIND_CENTER);
+    push_packet(6, 63);
+    wait_refill_done();
+    if (valid[6]) fail("a packet of 64 beats left its block valid");
+    make_random_query();
+    push_query(64, random_scale(100, 122));
     wait_idle();
 
     // A new packet for a block whose summary waits behind a long scan, and a
@@ -1362,6 +1379,22 @@ module attn_tb;
     make_random_query();
     push_query(128, random_scale(100, 122));
     wait_idle();
+
+    // Core reset while the beats of an over-long query are discarded
+    dropped_before = queries_dropped;
+    make_random_query();
+    for (int beat = 0; beat < 7; beat++) push_query_beat(query_beat(beat % 5, 16'h3c00, 128), 1'b0);
+    while (query_queue_data.size() != 0 || query_valid === 1'b1) @(posedge core_clk);
+    if (!query_discard) fail("the over-long query is not discarded");
+    core_reset(3);
+    fill_blocks(0, 15, KIND_CENTER);
+    wait_refill_done();
+    staged_before = queries_staged;
+    make_random_query();
+    push_query(128, random_scale(100, 122));
+    wait_idle(20000);
+    if (queries_dropped != dropped_before + 1) fail($sformatf("%0d queries were dropped after the reset, 1 was malformed", queries_dropped - dropped_before));
+    if (queries_staged == staged_before) fail("the query after the reset was not staged");
   endtask
 
   // ==========================================================================
