@@ -282,8 +282,11 @@ proc repair_round {round} {
 # Repair rounds
 # Rerouting the changed nets can cost a few picoseconds on paths that the
 # round left with little margin. The scorer's first round ended 0.4 ps
-# short of setup at SS, so a second round runs whenever the first leaves a
-# timing, slew or capacitance miss at either corner on the extracted wires.
+# short of setup at SS, so another round runs whenever the last leaves a
+# timing, slew or capacitance miss at either corner on the extracted wires,
+# up to three rounds. In run 38 the top's second round put a hold buffer on
+# the refill_tvalid net that the legalizer moved 54 um from its load, and
+# its extracted wire left setup 81.8 ps short.
 proc round_misses {} {
   return [expr {[sta::worst_slack -max -corner SS] < 0 || [sta::worst_slack -min -corner FF] < 0
     || [sta::worst_slack -min -corner SS] < 0 || [sta::max_slew_violation_count] > 0
@@ -295,13 +298,13 @@ set attempts 0
 set violation_count 0
 set rounds 1
 repair_round 1
-if {[round_misses]} {
+while {[round_misses] && $rounds < 3} {
   set summary [open $summary_file a]
-  puts $summary "After the first round, extracted"
+  puts $summary "After round $rounds, extracted"
   write_timing_summary $summary route
   close $summary
   incr rounds
-  repair_round 2
+  repair_round $rounds
 }
 if {$changed_cells == 0} {
   file copy -force $build/6_route.spef $build/6_eco.spef
