@@ -207,7 +207,9 @@ proc repair_round {round} {
   global_route -start_incremental
   size_slew_drivers
   repair_electrical 10
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  # A pin swap leaves the session's global route of the swapped nets on the
+  # old pins, and in run 38 the next round stopped on it (RSZ-0074).
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap
   repair_hold $hold_margin
 
   set locked {}
