@@ -9,9 +9,17 @@
 set placement_regions {
   top_band    {  0.000 184.410 435.240 218.430}  {}
   east_region {341.010 218.430 435.240 290.790}  {}
+  core_reset  {396.000 197.000 406.000 203.000}  {u_reset/u_core_sync/*}
 }
 
-set fenced_regions {}
+# Core reset synchronizer
+# Its output gates refill_tready and result_valid on the east edge and
+# query_ready on the west edge. Placed beside core_rst_n on the west edge,
+# it reached refill_tready through 175 ps of wire and buffers, and run 38
+# left that port 0.7 ps of setup at SS, where query_ready had 399 ps.
+set fenced_regions {
+  core_reset  {396.000 197.000 406.000 203.000}
+}
 
 # Vertical cuts through the band, name, x, y0 and y1 in um, for the wire count
 # The worst cut is under the scorer's east end, where the summary, issue and

@@ -207,9 +207,7 @@ proc repair_round {round} {
   global_route -start_incremental
   size_slew_drivers
   repair_electrical 10
-  # A pin swap leaves the session's global route of the swapped nets on the
-  # old pins, and in run 38 the next round stopped on it (RSZ-0074).
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
   repair_hold $hold_margin
 
   set locked {}
@@ -284,11 +282,8 @@ proc repair_round {round} {
 # Repair rounds
 # Rerouting the changed nets can cost a few picoseconds on paths that the
 # round left with little margin. The scorer's first round ended 0.4 ps
-# short of setup at SS, so another round runs whenever the last leaves a
-# timing, slew or capacitance miss at either corner on the extracted wires,
-# up to three rounds. In run 38 the top's second round put a hold buffer on
-# the refill_tvalid net that the legalizer moved 54 um from its load, and
-# its extracted wire left setup 81.8 ps short.
+# short of setup at SS, so a second round runs whenever the first leaves a
+# timing, slew or capacitance miss at either corner on the extracted wires.
 proc round_misses {} {
   return [expr {[sta::worst_slack -max -corner SS] < 0 || [sta::worst_slack -min -corner FF] < 0
     || [sta::worst_slack -min -corner SS] < 0 || [sta::max_slew_violation_count] > 0
@@ -300,13 +295,13 @@ set attempts 0
 set violation_count 0
 set rounds 1
 repair_round 1
-while {[round_misses] && $rounds < 3} {
+if {[round_misses]} {
   set summary [open $summary_file a]
-  puts $summary "After round $rounds, extracted"
+  puts $summary "After the first round, extracted"
   write_timing_summary $summary route
   close $summary
   incr rounds
-  repair_round $rounds
+  repair_round 2
 }
 if {$changed_cells == 0} {
   file copy -force $build/6_route.spef $build/6_eco.spef
