@@ -239,6 +239,29 @@ if {$highest != $limit} {
 # breadth first through buffers and inverters and takes the nearest scan
 # input, partition scan input or scan output. Hold repair strings up to
 # a dozen buffers on one scan link at the top, so the search goes 64 deep.
+# An AND gate passes the chain where its other input comes from scan_en
+# through buffers only, as the top's gate before the scorer's scan_in does.
+proc from_scan_enable {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq "scan_en"} {
+        return 1
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
 proc next_on_chain {start index} {
   set frontier [list $start]
   for {set depth 0} {$depth < 64 && [llength $frontier]} {incr depth} {
@@ -263,7 +286,13 @@ proc next_on_chain {start index} {
       foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
         set inst [$iterm getInst]
-        if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        set master [[$inst getMaster] getName]
+        set passes [regexp {^(BUF|INV|HB)} $master]
+        if {[string match AND2x* $master]} {
+          set other [$inst findITerm [expr {[[$iterm getMTerm] getName] eq "A" ? "B" : "A"}]]
+          set passes [from_scan_enable [$other getNet]]
+        }
+        if {$passes} {
           set out [[$inst findITerm Y] getNet]
           if {$out ne "NULL"} {
             lappend further $out
