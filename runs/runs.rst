@@ -57,4 +57,9 @@ No Level        Change                     Stage     WNS (ps) TNS (ns) Hold    D
 35 attn_scorer  eco on Steiner, cut pins   eco       +6.4     0.0      +3.3 FF 58  0        9,777      scorer_route
 36 bermejo_attn views of runs 34 and 35    eco       +18.4    0.0      +4.5 FF 0   0        3,943      top_route
 37 bermejo_attn eco setup margin 40 ps     eco       +31.8    0.0      +4.5 FF 0   0        3,943      top_route
+38 bermejo_attn scan-in gate, two rounds   eco       -81.8    -0.376   +5.8 FF 0   0        --         top_route
+39 attn_slice   clean clone of b23c4a4     finish    --       --       --      --  --       --         rebuild (equals run 34)
+40 attn_slice   clean clone of ef09ad5     finish    +6.6     0.0      +6.1 FF 0   0        --         rebuild (equals run 34)
+41 attn_scorer  clean clone of ef09ad5     cts       --       --       --      --  --       --         rebuild (equals run 35)
+42 bermejo_attn reset synchronizer guided   eco       +22.1    0.0      +3.3 FF 0   0        3,787      top_route
 == ============ ========================== ========= ======== ======== ======= === ======== ========== ============================

@@ -238,3 +238,31 @@ The IR drop is given for VDD and VSS, against 0.8%. Run 36's clock figures
 were not read before run 37 emptied the same report folder. Flat timing
 (``make flat-timing``) on run 36 read setup 8.1 ps short at SS on
 ``result_valid``, and on run 37 setup +2.8 ps at SS and hold +3.3 ps at FF.
+
+9 Top run 42
+============
+
+The top's run 42 was judged by the full command with ``--record``, on the
+views of runs 34 and 35, after the scan-in gate and with the core reset
+synchronizer guided to the east end of the band. It gives SIGNOFF FAIL
+with 27 checks passed. ``equiv`` and ``rtl`` pass all six items each. Two
+checks fail. ``clocks`` fails on port register skew at SS (67.2 ps against
+53.6 ps), now a pending row. ``levels`` fails on the slice, whose report of
+run 34 was older than the top's RTL change. The figures are listed below.
+
+================== ================
+Figure             run 42
+================== ================
+Setup slack, SS    +23.6 ps
+Hold slack, FF     +3.30 ps
+Hold slack, SS     +16.1 ps
+Static IR drop     0.29%, 0.20%
+Power (workload)   364.0 mW
+Clock slew, worst  36.9 ps
+Port skew, SS      67.2 ps
+DRC, LVS           pass
+================== ================
+
+The IR drop is given for VDD and VSS, against 0.8%. Flat timing
+(``make flat-timing``) on run 42 read setup +5.7 ps at SS, hold +3.3 ps at
+FF and hold 4.3 ps short at SS.

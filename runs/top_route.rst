@@ -229,3 +229,77 @@ with IR drop 0.28% on VDD and 0.24% on VSS. Flat timing on it read hold
 +3.3 ps at FF, and setup 8.1 ps short at SS on ``result_valid``, whose
 budget counts from a register 26.7 ps earlier in the flat netlist than in
 the top's own, which led to the top's setup margin of run 37.
+
+9 Scan-in gate and the core reset synchronizer
+==============================================
+
+The sign-off equivalence checks compared the scorer's ``scan_in`` pins,
+which the RTL drove from the top's ``scan_in`` ports and scan insertion
+from the top segment's last flops (8 of 1,681 macro inputs). The top now
+gates the scorer's ``scan_in`` with ``scan_en`` (commit ``8ad9223``), and
+the stitch ends the top segment at that gate. On the tree-stage database
+of run 38 the sign-off command's ``equiv`` and ``rtl`` checks passed all
+six items each, the 35 softmax registers that ``rtl`` had left undecided
+among them.
+
+Run 38 took the top from synthesis through the eco stage with the scripts
+of commit ``8ad9223``. The figures of each stage are given below.
+
+===================== ============ ============ ===========================
+Stage                 Setup SS     Hold FF      Note
+===================== ============ ============ ===========================
+Tree, after repair    +5.8 ps      +4.3 ps      8,453 hold buffers
+Global route          -65.7 ps     -0.7 ps      overflow 0 on every layer
+Global route, repair  -28.5 ps     +8.0 ps
+Detailed route        -9.0 ps      -15.4 ps     extracted, 0 violations
+Eco, one round        -2.2 ps      -2.5 ps
+Eco, two rounds       -81.8 ps     +5.8 ps      167 cells, 0 violations
+===================== ============ ============ ===========================
+
+The second round's hold repair put a ``BUFx2`` on the ``refill_tvalid``
+net before ``u_refill_control/_670_``, and legalization placed it 54 um
+from that load, so its extracted wire took 122 ps at SS and the paths into
+``u_refill_control/ready`` and ``beat_index`` missed setup by 81.8 and
+60.5 ps. A third round, while a miss remains, stopped in the same session
+on RSZ-0074 at ``u_softmax/_3028_`` (commit ``19ba5c4``). With setup repair
+barred from pin swaps (commit ``997bbea``) the second round ended at
+-2.0 ps and +4.1 ps, and the third round stopped on the same net again. A
+fresh session on that database repaired clean, so the stop lies in the
+session's state after two incremental routes. The eco stage was set back
+to two rounds.
+
+The remaining miss was the ``refill_tready`` port. STA on the second
+round's database read it at +0.7 ps at SS, ``result_valid`` at +55.8 ps
+and ``query_ready`` at +398.8 ps. All three ports are gated by the core
+reset synchronizer's output, which the placer had put at x 33 um beside
+``core_rst_n``, while ``refill_tready`` and ``result_valid`` leave at
+x 434 um. That path held 175 ps of wire and buffers, and the resizer could
+not buffer the synchronizer's output further (RSZ-0075). The top now
+guides the synchronizer to the east end of the band (x 396 to 406 um), and
+``query_ready`` takes the long wire instead. A fence there stopped
+``check_placement`` with a range error, so a guide region holds it.
+
+Run 42 took the top from floorplan through ``make finish`` with the guide
+region and the two-round eco stage (commit ``cd05d76``). The figures of
+each stage are given below.
+
+===================== ============ ============ ===========================
+Stage                 Setup SS     Hold FF      Note
+===================== ============ ============ ===========================
+Tree, after repair    +8.2 ps      +8.8 ps      7,402 hold buffers
+Global route          -53.6 ps     -14.1 ps     overflow 0 on every layer
+Global route, repair  +5.6 ps      +7.8 ps
+Detailed route        -10.6 ps     -20.6 ps     extracted, 0 violations
+Eco, one round        +42.5 ps     +2.7 ps
+Eco, two rounds       +22.1 ps     +3.3 ps      427 cells, 0 violations
+===================== ============ ============ ===========================
+
+Global routing used 29.9% of M2, 33.5% of M4 and 26.4% of M6 without
+overflow. The full sign-off run read setup +23.6 ps and hold +3.3 ps. Its
+port register skew at SS was 67.2 ps against 53.6 ps. The late port
+registers are 57 ``refill_tdata`` input registers of ``u_refill_control``
+and the two flops of the core reset synchronizer, all on leaves at the east
+edge, up to 67 ps after the mean arrival of 712.8 ps. The tree stage had
+read 55.1 ps already. Flat timing read hold 4.3 ps short at SS from
+``refill_tdata[55]`` into ``u_refill_control/write_data[55]``, whose input
+budget counts from a register that flat timing clocks at 644 ps.

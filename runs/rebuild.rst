@@ -1,0 +1,73 @@
+.. ===========================================================================
+.. rebuild.rst
+.. Record of the partitions rebuilt from clean checkouts
+.. ===========================================================================
+
+======================================
+Run record: rebuilds from a checkout
+======================================
+
+1 Purpose
+=========
+
+The partitions' signed-off layouts (slice run 34, scorer run 35) were built
+stage by stage in the working folder with the scripts of commit
+``57064a1``. Later commits change ``scan_insert.tcl`` and ``eco.tcl`` in
+code that only the top reaches. The runs below rebuild the partitions from
+a fresh clone in another folder with ``make finish LEVEL=<level>``, each
+with its pinned thread count, and compare the outputs with the signed-off
+ones byte for byte.
+
+2 Slice from commit b23c4a4 (run 39)
+====================================
+
+Run 39 built the slice from synthesis to its views in a clone of commit
+``b23c4a4``. The comparison with run 34 is given below.
+
+======================== ===================================================
+File                     Against run 34
+======================== ===================================================
+``1_synth.v``            differs only in the source paths of its attributes
+``6_final.v``            identical
+``6_eco.spef``           differs only in its ``*DATE`` line
+``attn_slice.lef``       identical
+Liberty views, 3 corners identical
+======================== ===================================================
+
+The make run was stopped after the views were written and before its
+stamp, so its GDS was not compared.
+
+3 Slice from commit ef09ad5 (run 40), scorer to the tree stage (run 41)
+========================================================================
+
+Run 40 rebuilt the slice from synthesis through ``make finish`` in a clone
+of commit ``19ba5c4``, which was moved to commit ``ef09ad5`` after the clock
+tree stage. Both commits hold the top's scan-in gate stitch in
+``scan_insert.tcl``, and the ``eco.tcl`` of ``ef09ad5``, which ran here, has
+the content of runs 34 to 37. Its
+eco stage read setup +6.6 ps at SS and hold +6.1 ps at FF after one round,
+with no router violation. The comparison with run 34 is given below.
+
+======================== ===================================================
+File                     Against run 34
+======================== ===================================================
+``5_cts.odb``            identical
+``6_final.v``            identical
+``6_eco.spef``           differs only in its ``*DATE`` line
+``attn_slice.lef``       identical
+Liberty views, 3 corners identical
+======================== ===================================================
+
+Run 41 rebuilt the scorer in the same clone through the clock tree
+stage, before the move, and its ``5_cts.odb`` is identical to that of run 35. Its route, eco and
+finish stages were stopped for lack of time (about two hours at 8
+threads), so they were not compared. Their scripts are unchanged since
+run 35.
+
+4 Stage keys and the checkout folder
+====================================
+
+Each stage's key hashes the settings passed to the flow, and those hold
+the checkout's folder (``PROJECT_DIR`` and ``WORK_HOME``). A clone in
+another folder therefore runs every stage again, although its outputs
+are the same.
