@@ -266,3 +266,9 @@ DRC, LVS           pass
 The IR drop is given for VDD and VSS, against 0.8%. Flat timing
 (``make flat-timing``) on run 42 read setup +5.7 ps at SS, hold +3.3 ps at
 FF and hold 4.3 ps short at SS.
+
+The slice's full run was then repeated on the layout of run 34, and gave
+SIGNOFF PASS with 28 checks, its record within 2%. The top's ``levels``
+check, run alone afterwards, passed both items, and its ``clocks`` check,
+run alone with the pending row, was open on port skew only. The top's full
+run was not repeated.
