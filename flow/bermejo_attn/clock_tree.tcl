@@ -58,3 +58,69 @@ foreach inst [$block getInsts] {
     -buffer_name clkbuf_partition_$partition_buffers -net_name clknet_partition_$partition_buffers
 }
 puts "Partition clock pin buffers: $partition_buffers"
+
+# Register tree against the gated subtrees
+# The tree builder balances the ungated register tree and the subtrees
+# behind the clock gates by its own delay model, and at SS in run 42 the
+# register tree's registers were clocked 53 ps after the gated ones on
+# average. The refill input registers, on the register tree's far leaves,
+# came 67 ps after the mean of the top's registers. Delay buffers leave the
+# register tree's latency chain, one at a time from its end, while each
+# brings the two groups' mean latencies at SS closer.
+proc group_latency_offset {tree_pins} {
+  set sums {0.0 0.0}
+  set counts {0 0}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
+    set group [dict exists $tree_pins [sta::get_full_name $pin]]
+    lset sums $group [expr {[lindex $sums $group] + [dict get $corners SS]}]
+    lset counts $group [expr {[lindex $counts $group] + 1}]
+  }
+  return [expr {([lindex $sums 1] / [lindex $counts 1] - [lindex $sums 0] / [lindex $counts 0]) * 1e12}]
+}
+
+set tree_root [$block findInst clkbuf_regs_0_core_clk]
+set tree_pins {}
+foreach net [clock_leaf_nets [[[$tree_root findITerm Y] getNet] getName]] {
+  foreach term [$net getITerms] {
+    if {[$term isInputSignal] && [[[$term getInst] getMaster] isSequential]} {
+      dict set tree_pins [[$term getInst] getName]/[[$term getMTerm] getName] 1
+    }
+  }
+}
+
+# Pins moved to another net
+proc move_pins {pins net} {
+  foreach term $pins {
+    $term disconnect
+    $term connect $net
+  }
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set offset [group_latency_offset $tree_pins]
+puts [format "Register tree after the gated registers: %.1f ps" $offset]
+set removed_buffers 0
+while 1 {
+  set buffer [[[[$tree_root findITerm A] getNet] getFirstOutput] getInst]
+  if {![string match delaybuf_* [$buffer getName]]} break
+  set input_net  [[$buffer findITerm A] getNet]
+  set output_net [[$buffer findITerm Y] getNet]
+  set loads {}
+  foreach term [$output_net getITerms] {
+    if {[$term isInputSignal]} { lappend loads $term }
+  }
+  move_pins $loads $input_net
+  estimate_parasitics -placement
+  set next_offset [group_latency_offset $tree_pins]
+  if {abs($next_offset) >= abs($offset)} {
+    move_pins $loads $output_net
+    break
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output_net
+  set offset $next_offset
+  incr removed_buffers
+}
+estimate_parasitics -placement
+puts [format "Register tree delay buffers removed: %d, leaving %.1f ps" $removed_buffers $offset]
