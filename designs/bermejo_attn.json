@@ -50,6 +50,7 @@
       "+test=framing",
       "+test=dr1",
       "+test=config",
+      "+test=bound_edge",
       "+test=reset_traffic",
       "+test=reset_min"
     ]

@@ -1578,6 +1578,65 @@ module attn_tb;
   endtask
 
   // ==========================================================================
+  // Run: bound_edge
+  // ==========================================================================
+
+  // Block 0 has every code at 0, so its lower bound is 0 and it sets the
+  // threshold to minus the margin. Blocks 2 and 3 have every code at -1, so
+  // every row of their upper bound trees takes a pair sum of the query. The
+  // margin puts their upper bound one unit below the threshold and then on
+  // it, so a bound that is off in either direction changes the survivors.
+  // The scale of 2^-7 keeps every token's weight above zero.
+  localparam logic [15:0] EDGE_SCALE  = 16'h3800;
+  localparam int          EDGE_LENGTH = 32;
+
+  function automatic void make_edge_query();
+    for (int d = 0; d < 64; d++) make_q[d] = 8'(20 + d);
+  endfunction
+
+  task automatic edge_pass(int margin, string expected);
+    int survivors [$];
+    make_edge_query();
+    pass_survivors(make_q, keys, valid, EDGE_LENGTH, 16'(margin), 1'b1, survivors);
+    if (list_text(survivors) != expected) begin
+      fail($sformatf("edge survivors with margin %0d are %s, the test needs %s", margin, list_text(survivors), expected));
+    end
+    ring_write(16'(margin), 1'b1);
+    settle();
+    push_query(EDGE_LENGTH, EDGE_SCALE);
+    wait_idle();
+  endtask
+
+  task automatic run_bound_edge();
+    logic [3:0] cmax [64];
+    logic [3:0] cmin [64];
+    int upper_first;
+    int lower_first;
+    int upper_edge;
+    int lower_edge;
+    int gap;
+    reset_all();
+    push_block(0, KIND_CODE, 0);
+    push_block(2, KIND_CODE, -1);
+    push_block(3, KIND_CODE, -1);
+    wait_refill_done();
+
+    // Margin that puts the threshold on their upper bound
+    make_edge_query();
+    block_summary(keys, 0, cmax, cmin);
+    block_bounds(make_q, cmax, cmin, upper_first, lower_first);
+    block_summary(keys, 2, cmax, cmin);
+    block_bounds(make_q, cmax, cmin, upper_edge, lower_edge);
+    gap = lower_first - upper_edge;
+    if (gap < 1 || gap > 65535) fail($sformatf("edge gap %0d does not fit the margin", gap));
+
+    strict_config = 1'b1;
+    edge_pass(gap - 1, "{0}");
+    edge_pass(gap, "{0 2 3}");
+    strict_config = 1'b0;
+  endtask
+
+  // ==========================================================================
   // Run: reset_traffic
   // ==========================================================================
 
@@ -1743,6 +1802,7 @@ module attn_tb;
       "framing":       run_framing();
       "dr1":           run_dr1();
       "config":        run_config();
+      "bound_edge":    run_bound_edge();
       "reset_traffic": run_reset_traffic();
       "reset_min":     run_reset_min();
       default: fail($sformatf("unknown test %s", test_name));
