@@ -199,15 +199,22 @@ proc repair_round {round} {
   # puts 26.7 ps earlier. Run 36 read result_valid at +18.5 ps here and
   # -8.1 ps flat. The top repairs setup to 40 ps, which in run 36 took in
   # five endpoints, two of them ports.
+  #
+  # Rebuffering builds a net's tree from its global routes, and at the top
+  # of run 43 it stopped on RSZ-0074 in the first round, on a net whose
+  # routes reached one of its two loads. The top's setup repair therefore
+  # sizes and swaps cells and inserts no buffer.
+  set setup_options {}
   if {[dict exists $hardened_blocks $level]} {
     set setup_margin 40
+    set setup_options -skip_buffering
   }
   set hold_margin  6
   set before [cell_states]
   global_route -start_incremental
   size_slew_drivers
   repair_electrical 10
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 {*}$setup_options
   repair_hold $hold_margin
 
   set locked {}
