@@ -61,5 +61,7 @@ No Level        Change                     Stage     WNS (ps) TNS (ns) Hold    D
 39 attn_slice   clean clone of b23c4a4     finish    --       --       --      --  --       --         rebuild (equals run 34)
 40 attn_slice   clean clone of ef09ad5     finish    +6.6     0.0      +6.1 FF 0   0        --         rebuild (equals run 34)
 41 attn_scorer  clean clone of ef09ad5     cts       --       --       --      --  --       --         rebuild (equals run 35)
-42 bermejo_attn reset synchronizer guided   eco       +22.1    0.0      +3.3 FF 0   0        3,787      top_route
+42 bermejo_attn reset synchronizer guided  eco       +22.1    0.0      +3.3 FF 0   0        3,787      top_route
+43 bermejo_attn register tree trimmed      eco       +14.5    0.0      +5.2 FF 0   0        3,699      top_route
+44 bermejo_attn 320 ps limit, whole design eco       +22.9    0.0      +5.9 FF 309 --       --         top_route (not kept)
 == ============ ========================== ========= ======== ======== ======= === ======== ========== ============================

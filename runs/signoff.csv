@@ -27,16 +27,16 @@ attn_slice,timed_endpoints,11482
 attn_slice,wire_length_um,254501
 bermejo_attn,bench_pass_interval_cycles,166.9
 bermejo_attn,bench_slice_feed_pct,100
-bermejo_attn,cell_area_um2,3786.59
+bermejo_attn,cell_area_um2,3698.99
 bermejo_attn,core_area_um2,126446
 bermejo_attn,die_area_um2,126681
 bermejo_attn,excepted_endpoints,96
 bermejo_attn,exceptions,26
-bermejo_attn,hold_slack_ns,0.003296
+bermejo_attn,hold_slack_ns,0.004519
 bermejo_attn,max_delays_ns,1.071
 bermejo_attn,period_ns,1.071
-bermejo_attn,power_mw,363.953
-bermejo_attn,setup_slack_ns,0.023636
+bermejo_attn,power_mw,363.892
+bermejo_attn,setup_slack_ns,0.014475
 bermejo_attn,synth_cells,16790
 bermejo_attn,timed_endpoints,20008
-bermejo_attn,wire_length_um,387308
+bermejo_attn,wire_length_um,386469

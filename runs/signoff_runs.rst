@@ -272,3 +272,39 @@ SIGNOFF PASS with 28 checks, its record within 2%. The top's ``levels``
 check, run alone afterwards, passed both items, and its ``clocks`` check,
 run alone with the pending row, was open on port skew only. The top's full
 run was not repeated.
+
+10 Top run 43
+=============
+
+The top bench gained the ``bound_edge`` test (commit ``34fd9f8``), which
+the slice's sign-off report lists among its inputs, so the slice's full
+run was repeated on the layout of run 34 with ``--record``. It gave SIGNOFF
+PASS with 27 checks and the same figures.
+
+The top's run 43 was judged by the full command with ``--record``, on the
+views of runs 34 and 35. The first full run passed 28 checks and failed
+``clocks`` only on the pending row of port skew, which nothing failed under
+any more. With the row removed (commit ``d74ccdc``) the full run was
+repeated on the same layout and gave SIGNOFF PASS with 29 checks passed
+and five not applicable (``frozen``, ``antenna``, ``rebuilt``, ``faults``
+and ``record``). The figures are listed below.
+
+================== ================ ================
+Figure             run 42           run 43
+================== ================ ================
+Setup slack, SS    +23.6 ps         +14.5 ps
+Hold slack, FF     +3.30 ps         +4.52 ps
+Hold slack, SS     +16.1 ps         +6.08 ps
+Static IR drop     0.29%, 0.20%     0.30%, 0.21%
+Power (workload)   364.0 mW         363.9 mW
+Clock slew, worst  36.9 ps          36.9 ps
+Clock skew         109.6 ps         63.8 ps
+Port skew, SS      67.2 ps          32.2 ps
+DRC, LVS           pass             pass
+================== ================ ================
+
+The IR drop is given for VDD and VSS, against 0.8%. The top's mutant run
+caught 29 of 30 draws and 19 of 20 control draws. Draw 5 survives among
+the first and draw 100 among the second (README, section 4).
+Flat timing (``make flat-timing``) on run 43 read setup 14.9 ps short and
+hold 6.8 ps short at SS, and hold +3.3 ps at FF.

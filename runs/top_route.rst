@@ -303,3 +303,82 @@ edge, up to 67 ps after the mean arrival of 712.8 ps. The tree stage had
 read 55.1 ps already. Flat timing read hold 4.3 ps short at SS from
 ``refill_tdata[55]`` into ``u_refill_control/write_data[55]``, whose input
 budget counts from a register that flat timing clocks at 644 ps.
+
+10 Register tree trimmed to the gated subtrees
+==============================================
+
+The port registers of run 42 spread from -37.4 to +67.2 ps about the mean
+arrival at SS. A probe on its routed database grouped the top's 3,959
+registers by the branch of the tree that clocks them. The 1,116 registers
+of the ungated register tree came 16 to 63 ps after the mean, and the
+registers behind the clock gates came 0 to 37 ps before it. The late
+refill input registers hang on the register tree's level-3 branches 3_4
+and 3_5, whose buffers drive 14 leaves each over up to 105 um of the band.
+The tree builder had put a chain of delay buffers of about 23 ps each
+before the register tree, to balance it with the partitions' insertion
+delay, and had balanced the gated subtrees by its own model. The
+level's tree script now removes delay buffers from the end of that chain,
+one at a time, while each removal brings the mean latencies at SS of the
+two groups closer (commit ``73714bb``). It removed two on the placement of
+run 42, and the placement estimate of the port registers' spread went from
+-15.9/+55.1 ps to -11.0/+25.2 ps.
+
+Run 43 took the top from floorplan through ``make handoff`` with that
+script. Its first eco round stopped on RSZ-0074, where rebuffering built
+the tree of ``u_softmax/_0024_`` from global routes that reached one of its
+two loads. The top's setup repair in the eco stage now inserts no buffer
+(commit ``fd182e2``), and the eco stage ran again from the routed database.
+The figures of each stage are given below.
+
+===================== ============ ============ ===========================
+Stage                 Setup SS     Hold FF      Note
+===================== ============ ============ ===========================
+Tree, after repair    +8.8 ps      +8.7 ps      6,473 hold buffers, port
+                                                registers within 23.6 ps
+Global route          -54.1 ps     -24.0 ps     overflow 0 on every layer
+Global route, repair  +5.2 ps      +8.0 ps
+Detailed route        -0.3 ps      -14.8 ps     extracted, 0 violations
+Eco, one round        +14.5 ps     +5.2 ps      231 cells, 0 violations
+===================== ============ ============ ===========================
+
+The register arrivals at SS spread over 57.3 ps at the eco stage (110 ps
+in run 42), and the port registers lay within 32.2 ps of the mean. The
+full sign-off run read port skew 32.2 ps at SS, clock skew 63.8 ps and
+setup +14.5 ps. Flat timing read setup 14.9 ps short at SS, from
+``u_summary/send_beat[0]`` into the scorer's ``sum_data_q[106]``, where an
+``AO221x1`` drove the scorer's input with 177 ps of slew into two of the
+scorer's hold delay cells. The scorer's view sees that input with 78.4 ps to
+spare. Flat hold at SS was 6.8 ps short from ``refill_tdata[41]``.
+
+A probe of the partitions' input pins in run 43 found 700 of them over
+320 ps at SS, up to 913 ps on the query and write buses, since a partition's
+view sets no slew limit on its inputs. Run 42 had 719, up to 879 ps.
+
+11 Slew limit at the partitions' inputs
+=======================================
+
+Run 44 set the kit's cell limit of 320 ps for the whole design in the top's
+constraints (``set_max_transition 320 [current_design]``), which adds it to
+the partitions' pins. It was built in a clone of the scripts of run 43 with
+that line added, from synthesis on. Placement repair inserted 2,784
+buffers on slew, and the tree stage removed two delay buffers again. The
+figures of each stage are given below.
+
+===================== ============ ============ ===========================
+Stage                 Setup SS     Hold FF      Note
+===================== ============ ============ ===========================
+Tree, after repair    +8.5 ps      +8.5 ps      6,523 hold buffers, port
+                                                registers within 23.9 ps
+Detailed route        +18.4 ps     -10.2 ps     extracted, 0 violations
+Eco, one round        +22.9 ps     +5.9 ps      157 cells, 309 violations
+===================== ============ ============ ===========================
+
+In the eco round the router stopped on DRT-1231 at
+``u_summary/slot[323]``, and after that cell's nets lost their wires it
+started again and stayed at 309 violations for more than 15 iterations,
+225 of them M2 shorts spread along the band. A second eco run that routed
+every signal net again at that stop came to 310 violations after five
+iterations and was stopped. Since a full route of the same nets also ends
+there, the cause lies in the eco round's cells and placement, not in the
+incremental route, and it was not found. The line was not kept, and the
+top's hand-off layout is run 43's.
