@@ -16,7 +16,8 @@ stage by stage in the working folder with the scripts of commit
 code that only the top reaches. The runs below rebuild the partitions from
 a fresh clone in another folder with ``make finish LEVEL=<level>``, each
 with its pinned thread count, and compare the outputs with the signed-off
-ones byte for byte.
+ones byte for byte. Section 4 does the same for the top's signed-off
+layout of run 43.
 
 2 Slice from commit b23c4a4 (run 39)
 ====================================
@@ -64,7 +65,31 @@ finish stages were stopped for lack of time (about two hours at 8
 threads), so they were not compared. Their scripts are unchanged since
 run 35.
 
-4 Stage keys and the checkout folder
+4 Top from commit cc1f372 (run 45)
+==================================
+
+Run 45 built the top from synthesis through ``make handoff`` in a clone of
+commit ``cc1f372`` in another folder, on the partitions' views of runs 34
+and 35, with its pinned 8 threads. The comparison with run 43 is given
+below.
+
+======================== ===================================================
+File                     Against run 43
+======================== ===================================================
+``1_synth.v``            differs only in the source paths of its attributes
+``4_place.odb``          identical
+``5_cts.odb``            identical
+``6_route.odb``          identical
+``6_eco.odb``            identical
+``6_final.odb``          identical
+``6_final.v``            identical
+``6_final.def``          identical
+``6_final.spef``         differs only in its ``*DATE`` line
+``6_final.gds``          differs only in the dates of its library and
+                         of its 238 structures
+======================== ===================================================
+
+5 Stage keys and the checkout folder
 ====================================
 
 Each stage's key hashes the settings passed to the flow, and those hold

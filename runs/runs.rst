@@ -64,4 +64,5 @@ No Level        Change                     Stage     WNS (ps) TNS (ns) Hold    D
 42 bermejo_attn reset synchronizer guided  eco       +22.1    0.0      +3.3 FF 0   0        3,787      top_route
 43 bermejo_attn register tree trimmed      eco       +14.5    0.0      +5.2 FF 0   0        3,699      top_route
 44 bermejo_attn 320 ps limit, whole design eco       +22.9    0.0      +5.9 FF 309 --       --         top_route (not kept)
+45 bermejo_attn clean clone of cc1f372     finish    +14.5    0.0      +5.2 FF 0   0        --         rebuild (equals run 43)
 == ============ ========================== ========= ======== ======== ======= === ======== ========== ============================
