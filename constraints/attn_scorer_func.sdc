@@ -38,12 +38,17 @@ set_case_analysis 0 [get_ports scan_en]
 
 set data_inputs [all_inputs -no_clocks]
 
+# Transition budget of every data input
+# The top drives each input within the budget of the specification, section
+# 4.5, and the timing views carry it as the pins' max_transition.
+set input_transition_budget 250
+set_input_transition -max $input_transition_budget $data_inputs
+set_input_transition -min 10 $data_inputs
+
 # The timing views are written with no driving cell on the clock port, which
 # write_timing_model would otherwise count into every arc.
-if {[info exists ::views_without_clock_driver]} {
-  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $data_inputs
-} else {
-  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+if {![info exists ::views_without_clock_driver]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports core_clk]
 }
 set_load 10 [all_outputs]
 

@@ -66,8 +66,20 @@ Beat  Bits          Contents
 0..3  8j+7 : 8j     Query element 16 x beat + j, INT8, j = 0 to 15
 4     15 : 0        Scale, BF16
 4     26 : 16       Window length L in tokens, 1 to 1,024
-4     127 : 27      Ignored
+4     33 : 27       Newest block N1
+4     40 : 34       Second newest block N2
+4     127 : 41      Ignored
 ===== ============= ==========================================================
+
+N1 and N2 name the blocks that hold the newest and the second newest tokens
+of the window. A window that has not wrapped has ``N1 = ceil(L/8) - 1`` and
+``N2 = ceil(L/8) - 2``. Once the window has wrapped, or when software reloads
+blocks out of order, they name whichever blocks were written last. The top
+stages both numbers with the scale and length and forwards them to the
+scorer in bits 40:27 of beat 4 (section 3). Revision A does not use them.
+A number at or above ``ceil(L/8)`` lies outside the window and names no
+block. In a window of one block N1 is 0 and N2 lies outside the window. The
+loader checks neither number, so neither drops a query.
 
 ``query_last`` must be high on beat 4 and low on beats 0 to 3. The loader
 counts beats from the first beat after reset or after the last beat that

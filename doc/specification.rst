@@ -243,6 +243,24 @@ summary, and the open packet has ended. At the first beat the top sends
 ``blk_valid`` to the scorer and drops a summary of the same block that waits
 in the slot. The last beat waits while the slot is occupied.
 
+2.7 Newest blocks
+-----------------
+
+Query beat 4 carries the numbers of the newest block N1 and the second
+newest block N2 besides the scale and length (the interface datasheet,
+section 2.2). Software sets them from the order in which it wrote the
+blocks, so they stay correct once the window has wrapped or when blocks are
+reloaded out of order. A window that has not wrapped has
+``N1 = ceil(L/8) - 1`` and ``N2 = ceil(L/8) - 2``, so that in a window of
+one block N2 lies outside it. A number at or above ``ceil(L/8)`` names no
+block.
+
+The top stages both numbers with the scale and length and forwards them
+unchanged in bits 40:27 of the scorer's beat 4. Revision A does not use
+them, and its passes do not depend on them. Revision B uses them for the
+keep rule of the late change, and latches them at pass start, since the
+scorer's query register is overwritten by the beats that follow beat 4.
+
 3 Clocks, resets and modes
 ==========================
 
@@ -366,6 +384,21 @@ slices for 8 cycles, so with one survivor in sixteen blocks the scan keeps
 pace with the issue stage. The figure ``slice_feed_pct`` is the key rows read
 over the cycles from the first to the last key read of each pass, in percent,
 averaged over the passes of the workload run, with a goal of at least 98.
+
+4.5 Port timing between levels
+-------------------------------
+
+Each partition's input and output registers stand next to their pins. Of
+the 1.071 ns period, the top owns 60% on each path that crosses a partition
+pin, measured from the mean clock arrival at the port registers, and every
+port register of a level lies within 5% of the period of that mean.
+
+Each data input of a partition has a transition budget of 250 ps at every
+corner. The partition closes its timing with that input transition, its
+timing views carry it as the pin's ``max_transition``, and the top buffers
+its nets so that no partition input exceeds it. The budget lies below the
+kit's 320 ps limit on cell pins, so that a partition's port buffer sees no
+slower edge than the top's own cells do.
 
 5 Memories
 ==========

@@ -24,3 +24,9 @@ name = ["core_clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
+
+# Outline at RTL freeze, 341.01 x 72.36 um, from the specification's 48% utilization
+
+[[goal]]
+figure = "die_area_um2"
+max = 24676

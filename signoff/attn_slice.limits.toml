@@ -24,3 +24,9 @@ name = ["core_clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
+
+# Outline at RTL freeze, 106.92 x 184.14 um, from the specification's 56% utilization
+
+[[goal]]
+figure = "die_area_um2"
+max = 19689

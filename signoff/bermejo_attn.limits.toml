@@ -81,3 +81,9 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_slice_feed_pct"
 min = 98.0
+
+# Die at RTL freeze, 435.24 x 291.06 um, about 3:2, from the partitions' outlines
+
+[[goal]]
+figure = "die_area_um2"
+max = 126681

@@ -166,9 +166,73 @@ if {[llength $gate_enables]} {
 # whose routed clock arrival is nearest the mean.
 # A name that matches nothing would drop its constraint, so any warning stops
 # the run, except the conflict on the gates' SE set above.
+#
+# The level's own sign-off sees each partition as a view, so its port budgets
+# count from the level's register nearest the mean arrival of the level's
+# own registers. Here the partitions' registers are in the netlist too, and
+# at_mean_arrival would take them into the mean. The session reads a copy of
+# the constraints that calls level_reference instead, which ranks the
+# level's own registers as at_mean_arrival does.
+proc level_reference {clock} {
+  global partition_paths level
+  lassign [::clock_arrival::measure $clock] name pins means
+  if {![dict size $means]} {
+    return [list -clock $name]
+  }
+  set own {}
+  dict for {pin corners} $pins {
+    set pin_name [sta::get_full_name $pin]
+    set inside 0
+    foreach path [dict keys $partition_paths] {
+      if {[string match $path/* $pin_name]} {
+        set inside 1
+      }
+    }
+    if {!$inside} {
+      dict set own $pin $corners
+    }
+  }
+  set times {}
+  dict for {pin corners} $own {
+    dict for {corner time} $corners {
+      dict lappend times $corner $time
+    }
+  }
+  set own_means [dict map {corner values} $times {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
+  set ranked {}
+  dict for {pin corners} $own {
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $rising $name]} continue
+    set off 0
+    dict for {corner time} [dict get $rising $name] {
+      set off [expr {max($off, abs($time - [dict get $own_means $corner]))}]
+    }
+    lappend ranked [list $off [sta::get_full_name $pin] $pin]
+  }
+  if {![llength $ranked]} {
+    stop "no upright register of $level on $name"
+  }
+  lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off label pin
+  puts [format "port budget reference of %s: %s, %.1f ps from the mean of %d registers" \
+    $name $label [expr {$off * 1e12}] [dict size $own]]
+  return [list -clock $name -reference_pin $pin]
+}
+
+set session_sdc $report_dir/[file tail $sdc_file]
+set source_file [open $sdc_file]
+set sdc_source [read $source_file]
+close $source_file
+set calls [regsub -all {\[at_mean_arrival } $sdc_source {[level_reference } sdc_copy]
+if {[llength $partitions] && !$calls} {
+  stop "[file tail $sdc_file] has no at_mean_arrival call to count the port budgets from"
+}
+set copy_file [open $session_sdc w]
+puts -nonewline $copy_file $sdc_copy
+close $copy_file
+
 set ::clock_tree_built 1
 sta::redirect_string_begin
-set failed [catch {read_sdc $sdc_file} error]
+set failed [catch {read_sdc $session_sdc} error]
 set sdc_text [sta::redirect_string_end]
 puts $sdc_text
 if {$failed} {

@@ -25,6 +25,7 @@ estimate_parasitics -placement
 set_clock_latency -source 0 [all_clocks]
 set view_name ${level}_[dict get $view_corner_names $corner]
 write_timing_model -library_name $view_name $build/views/$view_name.lib
+limit_input_transition $build/views/$view_name.lib $input_transition_budget
 
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $build/views/$level.lef

@@ -66,22 +66,6 @@ set_global_routing_layer_adjustment M3-$top_layer 0.20
 
 set block [ord::get_db_block]
 
-# Non-default rules of the clock roots
-# A router session started on a routed database, even with no cell changed,
-# read 259 violations at the scorer's gated clock roots that the route
-# stage's own session had ended without, and it stopped on DRT-1231 or
-# stalled at 315. With the clock tree's non-default rules cleared, the same
-# session read none. The routed wires keep their double spacing, and only
-# a root net that this stage routes again is drawn at the default rule.
-set ndr_nets 0
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    $net setNonDefaultRule NULL
-    incr ndr_nets
-  }
-}
-puts "eco: non-default rules cleared on $ndr_nets clock nets"
-
 set summary_file $build/reports/eco_summary.rpt
 set summary [open $summary_file w]
 puts $summary "Repair of the routed $level"

@@ -76,6 +76,26 @@ proc read_hardened_liberty {level corner} {
   }
 }
 
+# Transition budget on a view's data input pins
+# write_timing_model puts no slew limit on input pins, so the top would drive
+# them at any slew. The budget goes on every input pin but the clock.
+proc limit_input_transition {lib_file budget} {
+  set in [open $lib_file]
+  set lines [split [read $in] "\n"]
+  close $in
+  set out [open $lib_file w]
+  set pin ""
+  foreach line $lines {
+    regexp {^\s*pin\("?([^")]+)"?\)} $line -> pin
+    puts $out $line
+    if {$pin ne "" && $pin ne "core_clk" && [regexp {^(\s*)direction : input;} $line -> indent]} {
+      puts $out [format "%smax_transition : %.1f;" $indent $budget]
+      set pin ""
+    }
+  }
+  close $out
+}
+
 # Slew and capacitance repair with a margin
 # Placement and global-route estimates came out shorter than the routed
 # wires. Nets along the top's band were within the slew limit on the

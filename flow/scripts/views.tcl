@@ -38,6 +38,7 @@ set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 set view_name ${level}_[dict get $view_corner_names $corner]
 write_timing_model -library_name $view_name $build/views/$view_name.lib
+limit_input_transition $build/views/$view_name.lib $input_transition_budget
 
 # Supply pins cut at the partition's own M5 joins
 # The top's IR solver draws a partition's current at the middle of each pin

@@ -104,7 +104,7 @@ module bermejo_attn
   logic              release_query;
   logic              staged;
   logic [3:0][127:0] staged_beat;
-  logic [26:0]       staged_tail;
+  logic [40:0]       staged_tail;
   logic              packet_busy;
   logic              summary_pending;
   logic              result_done;

@@ -18,7 +18,7 @@ module top_query_loader
   input  logic             release_query,
   output logic             staged,
   output logic [3:0][127:0] staged_beat,
-  output logic [26:0]      staged_tail
+  output logic [40:0]      staged_tail
 );
 
   logic             accept;
@@ -111,7 +111,7 @@ module top_query_loader
   );
 
   always_ff @(posedge gated_clock[4]) begin
-    staged_tail <= input_data[26:0];
+    staged_tail <= input_data[40:0];
   end
 
   // Staged flag and ready

@@ -9,7 +9,7 @@ module top_query_sender (
 
   input  logic              start,
   input  logic [3:0][127:0] staged_beat,
-  input  logic [26:0]       staged_tail,
+  input  logic [40:0]       staged_tail,
   output logic              release_query,
 
   output logic              scorer_valid,
@@ -59,7 +59,7 @@ module top_query_sender (
   // Beat data
   always_ff @(posedge core_clk) begin
     if (send_index == 3'd4) begin
-      beat_data <= {101'd0, staged_tail};
+      beat_data <= {87'd0, staged_tail};
     end else begin
       beat_data <= staged_beat[send_index[1:0]];
     end
