@@ -195,7 +195,8 @@ test: bench mutants xcheck latency latency-fault
 # on each level and the project's own checks. Every step runs even after a
 # failure, so that one run lists every miss, and the target fails at the end.
 own_checks = scan-shift scan-shift-fault xcheck xcheck-netlist flat-timing flat-timing-fault \
-             check-final latency latency-fault softmax-equiv softmax-equiv-fault
+             check-final corner-figures corner-figures-fault latency latency-fault \
+             softmax-equiv softmax-equiv-fault
 
 signoff:
 	mkdir -p build; status=0; \

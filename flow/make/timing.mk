@@ -3,7 +3,7 @@
 # Flat timing and final layout checks
 # ============================================================================
 
-.PHONY: flat-timing flat-timing-fault check-final check-slvt-fault
+.PHONY: flat-timing flat-timing-fault check-final check-slvt-fault corner-figures corner-figures-fault
 
 STA ?= sta
 
@@ -116,3 +116,40 @@ check-slvt-fault: place
 	@echo "placed checks miss an SLVT limit below the share, as they must"
 
 check-faults: check-slvt-fault
+
+# ============================================================================
+# Clock and partition input figures by corner
+# ============================================================================
+
+corner_dir = build/timing/corners
+
+# Each level at SS, FF and TT, one corner a session
+# Clock slew and register arrivals are reported at every level. At the top
+# every partition input is held to the budget its view carries.
+corner-figures:
+	rm -rf $(corner_dir)
+	mkdir -p $(corner_dir) build/reports
+	for level in $(LEVELS); do \
+	  for corner in SS FF TT; do \
+	    LEVEL=$$level CORNER=$$corner LAYOUT_ROOT=$(LAYOUT_ROOT) REPORT_FILE=$(corner_dir)/$${level}_$$corner.rpt \
+	      openroad -exit -no_init flow/checks/corner_figures.tcl > $(corner_dir)/$${level}_$$corner.log 2>&1; \
+	    cat $(corner_dir)/$${level}_$$corner.rpt 2>/dev/null || echo "$$level $$corner ERROR no report"; \
+	  done; \
+	done | tee build/reports/corner_figures.rpt
+	test "$$(grep -c '^Verdict PASS' build/reports/corner_figures.rpt)" = $(words $(LEVELS) $(LEVELS) $(LEVELS))
+
+# Views whose budget is 1 ps must put every partition input over it
+corner-figures-fault:
+	rm -rf $(corner_dir)_fault
+	mkdir -p $(corner_dir)_fault/bermejo_attn
+	for partition in $(PARTITIONS); do \
+	  mkdir -p $(corner_dir)_fault/$$partition/views; \
+	  sed 's/max_transition : [0-9.]*;/max_transition : 1.0;/' $(LAYOUT_ROOT)/$$partition/views/$${partition}_slow.lib \
+	    > $(corner_dir)_fault/$$partition/views/$${partition}_slow.lib; \
+	done
+	ln -s $(abspath $(LAYOUT_ROOT))/bermejo_attn/6_final.odb $(abspath $(LAYOUT_ROOT))/bermejo_attn/6_final.spef $(corner_dir)_fault/bermejo_attn/
+	! LEVEL=bermejo_attn CORNER=SS LAYOUT_ROOT=$(corner_dir)_fault REPORT_FILE=$(corner_dir)_fault/report.rpt \
+	  openroad -exit -no_init flow/checks/corner_figures.tcl > $(corner_dir)_fault/session.log 2>&1
+	cat $(corner_dir)_fault/report.rpt
+	grep -q "^Verdict FAIL" $(corner_dir)_fault/report.rpt
+	@echo "corner figures fail where the partition inputs exceed their budget, as they must"

@@ -105,8 +105,8 @@ proc clear_nets {inst} {
 # them a BUFx3 driving 58 fF of wire to two slices at 0.343 ns at SS. A cell
 # swap keeps the net's extracted wire in the session, so each driver of a
 # pin over its limit steps up through the larger cells of its family until
-# every cell pin of the net is 10% inside the limit. Partition pins carry
-# no slew limit, and their views take the slew in.
+# every pin of the net, partition inputs among them, is 10% inside the
+# tightest limit that the net misses.
 proc size_slew_drivers {} {
   global block
   set margin 0.9
@@ -121,7 +121,12 @@ proc size_slew_drivers {} {
     set net [get_nets -quiet -of_objects $pin]
     if {$net eq ""} continue
     foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
-      dict set drivers [get_full_name $driver] [expr {$limit * $margin}]
+      set target [expr {$limit * $margin}]
+      set driver_name [get_full_name $driver]
+      if {[dict exists $drivers $driver_name]} {
+        set target [expr {min($target, [dict get $drivers $driver_name])}]
+      }
+      dict set drivers $driver_name $target
     }
   }
   set resized 0
@@ -143,12 +148,7 @@ proc size_slew_drivers {} {
       }
     }
     if {![dict size $candidates]} continue
-    set net_pins {}
-    foreach pin [get_pins -of_objects [get_nets -of_objects $driver]] {
-      if {![[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
-        lappend net_pins $pin
-      }
-    }
+    set net_pins [get_pins -of_objects [get_nets -of_objects $driver]]
     foreach candidate [lsort -integer -index 0 [dict values $candidates]] {
       replace_cell $cell [lindex $candidate 2]
       set worst 0
@@ -163,17 +163,43 @@ proc size_slew_drivers {} {
   puts "eco: $resized drivers sized on their extracted wires"
 }
 
-# One round of repair, legalization, routing and extraction
-# Slew and capacitance first, then setup, then hold. Every unchanged cell is
-# locked during legalization, so that only new and resized cells move and
-# the routed wires of the rest stay valid.
-#
+# Detailed route with restarts at pins without access point
 # A pin that the kept wires of a neighbour leave without an access point
 # stops the router (DRT-1231). The nets of that pin's cell then lose their
 # wires and the router starts again, up to three times. After that every
 # signal wire comes off and the level is routed again on its global routes.
 # Clearing every wire within 2 um of the pin stalled the top at 1,744
 # violations after two restarts.
+proc route_with_restarts {route_command} {
+  global block changed_nets attempts
+  set restarts 0
+  while {[catch {tee -variable route_output $route_command} message]} {
+    if {![regexp {Pin (\S+) does not have access point} $route_output -> pin_name]} {
+      error "eco: detailed route failed: $message"
+    }
+    incr restarts
+    incr attempts
+    set inst [$block findInst [file dirname $pin_name]]
+    if {$restarts <= 3 && $inst ne "NULL"} {
+      puts "eco: $pin_name has no access point, the nets of [$inst getName] are routed again"
+      clear_nets $inst
+      continue
+    }
+    puts "eco: $pin_name has no access point, every signal net is routed again"
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+      odb::dbWire_destroy [$net getWire]
+      dict set changed_nets [$net getName] $net
+    }
+    eval $route_command
+    break
+  }
+}
+
+# One round of repair, legalization, routing and extraction
+# Slew and capacitance first, then setup, then hold. Every unchanged cell is
+# locked during legalization, so that only new and resized cells move and
+# the routed wires of the rest stay valid.
 proc repair_round {round} {
   global block build platform_dir changed_nets changed_cells attempts violation_count
   global hardened_blocks level
@@ -231,31 +257,45 @@ proc repair_round {round} {
     puts "eco: round $round changed no cell, the routed wires stand"
     return
   }
-  set route_command [list detailed_route -output_drc $build/reports/eco_drc_$round.rpt \
+  route_with_restarts [list detailed_route -output_drc $build/reports/eco_drc_$round.rpt \
     -drc_report_iter_step 5 -verbose 1]
-  set restarts 0
-  while {[catch {tee -variable route_output $route_command} message]} {
-    if {![regexp {Pin (\S+) does not have access point} $route_output -> pin_name]} {
-      error "eco: detailed route failed: $message"
-    }
-    incr restarts
-    incr attempts
-    set inst [$block findInst [file dirname $pin_name]]
-    if {$restarts <= 3 && $inst ne "NULL"} {
-      puts "eco: $pin_name has no access point, the nets of [$inst getName] are routed again"
-      clear_nets $inst
-      continue
-    }
-    puts "eco: $pin_name has no access point, every signal net is routed again"
-    foreach net [$block getNets] {
-      if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-      odb::dbWire_destroy [$net getWire]
-      dict set changed_nets [$net getName] $net
-    }
-    eval $route_command
-    break
-  }
   set violation_count [drt::detailed_route_num_drvs]
+
+  # Violations left by the router
+  # The router's repair passes keep the unchanged wires, and a new net that
+  # ends against one of them, or against a supply via, can stay in violation
+  # through every pass (58 at the scorer in run 35). The signal nets that the
+  # violations name lose their wires, and the router runs again on their
+  # global routes, up to three times.
+  set cleanup 0
+  while {$violation_count > 0 && $cleanup < 3} {
+    incr cleanup
+    set report_file $build/reports/eco_drc_$round.rpt
+    if {$cleanup > 1} {
+      set report_file $build/reports/eco_drc_${round}_cleanup[expr {$cleanup - 1}].rpt
+    }
+    set names [dict create]
+    set in [open $report_file]
+    foreach line [split [read $in] "\n"] {
+      foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+        dict set names $name 1
+      }
+    }
+    close $in
+    set cleared 0
+    foreach name [dict keys $names] {
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+      odb::dbWire_destroy [$net getWire]
+      dict set changed_nets $name $net
+      incr cleared
+    }
+    puts "eco: $violation_count router violations, $cleared nets routed again"
+    if {$cleared == 0} break
+    route_with_restarts [list detailed_route -output_drc $build/reports/eco_drc_${round}_cleanup$cleanup.rpt \
+      -drc_report_iter_step 5 -verbose 1]
+    set violation_count [drt::detailed_route_num_drvs]
+  }
   write_db $build/6_eco.odb
 
   # Extraction reorders every net's wire in the session's database, and a
