@@ -223,7 +223,7 @@ set clock_buffer_count 0
 set hold_buffer_count 0
 foreach inst [$block getInsts] {
   if {[string match clkbuf_* [$inst getName]]} { incr clock_buffer_count }
-  if {[string match hold* [$inst getName]]} { incr hold_buffer_count }
+  if {[regexp {(^|/)hold[0-9]+$} [$inst getName]]} { incr hold_buffer_count }
 }
 puts $summary [format "%-32s %10d" "Clock buffers" $clock_buffer_count]
 puts $summary [format "%-32s %10d" "Hold buffers" $hold_buffer_count]

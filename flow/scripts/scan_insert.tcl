@@ -213,6 +213,40 @@ if {$scan_step eq "stitch"} {
       lappend order [lindex $entry 0]
     }
 
+    # Flops of one clock net together
+    # A link from the register tree into a gated subtree, or between two
+    # gated subtrees, shares only the clock root, and 5% OCV on the rest of
+    # both clock paths outweighs a flop's clock-to-output delay. At the top
+    # of run 43 such links took 4,489 of 6,884 hold buffers. Where a level
+    # asks for it, each clock net's flops stand together, the groups in the
+    # order of their mean position along the chain.
+    if {[info exists scan_group_by_clock] && $scan_group_by_clock} {
+      set group_of [dict create]
+      set group_sum [dict create]
+      set group_count [dict create]
+      set position 0
+      foreach flop $order {
+        set group [[[$flop findITerm CLK] getNet] getName]
+        dict set group_of $flop $group
+        dict incr group_sum $group $position
+        dict incr group_count $group
+        incr position
+      }
+      set ranked {}
+      set position 0
+      foreach flop $order {
+        set group [dict get $group_of $flop]
+        set mean [expr {double([dict get $group_sum $group]) / [dict get $group_count $group]}]
+        lappend ranked [list $flop $mean $group $position]
+        incr position
+      }
+      set ranked [lsort -real -index 1 [lsort -dictionary -index 2 [lsort -integer -index 3 $ranked]]]
+      set order {}
+      foreach entry $ranked {
+        lappend order [lindex $entry 0]
+      }
+    }
+
     # A synchronizer's first stage never drives the chain's end
     set last_index [expr {[llength $order] - 1}]
     for {set index $last_index} {$index >= 0} {incr index -1} {
