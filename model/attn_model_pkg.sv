@@ -116,10 +116,14 @@ package attn_model_pkg;
     return survives;
   endfunction
 
+  // Revision A skips by the threshold alone, so the newest blocks of the
+  // query do not change its survivors.
   function automatic void pass_survivors(ref logic signed [7:0] q [64],
                                          ref logic signed [7:0] keys [1024][64],
                                          ref bit valid [128],
                                          input int length,
+                                         input int newest,
+                                         input int second_newest,
                                          input logic [15:0] margin,
                                          input bit skip_enable,
                                          output int survivors [$]);
@@ -278,6 +282,8 @@ package attn_model_pkg;
   function automatic void run_pass(ref logic signed [7:0] q [64],
                                    input logic [15:0] scale,
                                    input int length,
+                                   input int newest,
+                                   input int second_newest,
                                    ref logic signed [7:0] keys [1024][64],
                                    ref logic signed [7:0] values [1024][64],
                                    ref bit valid [128],
@@ -292,7 +298,7 @@ package attn_model_pkg;
     longint     accumulators [64];
     logic [26:0] recip;
 
-    pass_survivors(q, keys, valid, length, margin, skip_enable, survivors);
+    pass_survivors(q, keys, valid, length, newest, second_newest, margin, skip_enable, survivors);
     maximum     = 0;
     sum         = 0;
     token_count = 0;

@@ -66,6 +66,8 @@ module attn_scorer_model
   int          query_beat;
   bit          pass_active;
   int          length;
+  int          newest;
+  int          second_newest;
   int          blocks;
   int          steps;
   logic [15:0] margin;
@@ -383,6 +385,8 @@ module attn_scorer_model
     if (in_qry_valid) begin
       if (in_qry_last) begin
         length        = int'(in_qry_data[26:16]);
+        newest        = int'(in_qry_data[33:27]);
+        second_newest = int'(in_qry_data[40:34]);
         blocks        = block_count(length);
         steps         = (LANES == 2) ? (blocks + 1) / 2 : blocks;
         margin        = in_cfg_margin;

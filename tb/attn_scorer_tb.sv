@@ -112,13 +112,20 @@ module attn_scorer_tb;
   // Random numbers
   // ==========================================================================
 
+  // The newest block numbers come from a stream of their own, so that they
+  // do not move a test's other random values
   longint unsigned random_state;
+  longint unsigned newest_state;
+
+  function automatic int unsigned next_word(ref longint unsigned state);
+    state ^= state << 13;
+    state ^= state >> 7;
+    state ^= state << 17;
+    return state[31:0];
+  endfunction
 
   function automatic int unsigned random_word();
-    random_state ^= random_state << 13;
-    random_state ^= random_state >> 7;
-    random_state ^= random_state << 17;
-    return random_state[31:0];
+    return next_word(random_state);
   endfunction
 
   function automatic int random_range(int low, int high);
@@ -163,6 +170,10 @@ module attn_scorer_tb;
   bit  pass_running;
   bit  pass_done;
   int  pass_length;
+  int  pass_newest;
+  int  pass_second_newest;
+  int  newest_inside;
+  int  newest_outside;
   int  expected_blocks [$];
   int  expected_tokens [$];
   int  issued_tokens [$];
@@ -429,13 +440,49 @@ module attn_scorer_tb;
     end
   endtask
 
+  // Newest blocks as in a window that has not wrapped, both in the window,
+  // both outside it, or one of each
+  function automatic void newest_pair(int length);
+    int unsigned word;
+    int blocks;
+    int outside;
+    int inside_pick;
+    int outside_pick;
+    word         = next_word(newest_state);
+    blocks       = block_count(length);
+    outside      = BLOCKS - blocks;
+    inside_pick  = int'(word[10:4]) % blocks;
+    outside_pick = (outside > 0) ? blocks + int'(word[17:11]) % outside : int'(word[17:11]);
+    case (word[1:0])
+      2'd0: begin
+        pass_newest        = blocks - 1;
+        pass_second_newest = (blocks - 2) & 127;
+      end
+      2'd1: begin
+        pass_newest        = inside_pick;
+        pass_second_newest = int'(word[24:18]) % blocks;
+      end
+      2'd2: begin
+        pass_newest        = (outside > 0) ? blocks + int'(word[24:18]) % outside : int'(word[24:18]);
+        pass_second_newest = outside_pick;
+      end
+      default: begin
+        pass_newest        = word[2] ? inside_pick : outside_pick;
+        pass_second_newest = word[2] ? outside_pick : inside_pick;
+      end
+    endcase
+    newest_inside  += int'(pass_newest < blocks) + int'(pass_second_newest < blocks);
+    newest_outside += int'(pass_newest >= blocks) + int'(pass_second_newest >= blocks);
+  endfunction
+
   // Drives the five query beats from this cycle on. With wait_first the
   // pass starts only when no summary is pending, as the top does.
   task automatic launch_pass(int length, logic [15:0] margin, bit skip, bit wait_first);
     int blocks;
     if (wait_first) wait_settled();
     traffic_pause = 1;
-    pass_survivors(query, keys, reference_valid, length, margin, skip, expected_blocks);
+    newest_pair(length);
+    pass_survivors(query, keys, reference_valid, length, pass_newest, pass_second_newest, margin, skip, expected_blocks);
     expected_tokens.delete();
     /* verilator unroll_disable */
     foreach (expected_blocks[i]) begin
@@ -463,6 +510,8 @@ module attn_scorer_tb;
         qry_data[15:0]    = 16'(random_word());
         qry_data[26:16]   = 11'(length);
         qry_data[127:27]  = {4{random_word()}};
+        qry_data[33:27]   = 7'(pass_newest);
+        qry_data[40:34]   = 7'(pass_second_newest);
       end
     end
     blocks = block_count(length);
@@ -506,6 +555,10 @@ module attn_scorer_tb;
           break;
         end
       end
+    end
+    if (model.newest != pass_newest || model.second_newest != pass_second_newest) begin
+      mismatch($sformatf("pass %0d: cycle model newest blocks %0d and %0d, driven %0d and %0d",
+                         passes, model.newest, model.second_newest, pass_newest, pass_second_newest));
     end
     if (model.pass_survivor_list != expected_blocks) begin
       mismatch($sformatf("pass %0d: cycle model survivors %p, reference %p",
@@ -1012,7 +1065,9 @@ module attn_scorer_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("test=%s", test_name));
     random_state = 64'h9E37_79B9_7F4A_7C15 ^ longint'(seed);
+    newest_state = 64'hD1B5_4A32_D192_ED03 ^ longint'(seed);
     repeat (4) void'(random_word());
+    repeat (4) void'(next_word(newest_state));
 
     /* verilator unroll_disable */
     foreach (direction[d]) direction[d] = random_word() % 2 ? 1 : -1;
@@ -1026,6 +1081,8 @@ module attn_scorer_tb;
     resets_in_pass    = 0;
     token_since_reset = 0;
     resets_in_transfer = 0;
+    newest_inside     = 0;
+    newest_outside    = 0;
     checking          = 0;
     traffic_percent   = 0;
     malformed_percent = 0;
@@ -1074,6 +1131,7 @@ module attn_scorer_tb;
              model.credit_stalls, model.write_waits, model.cancels_first_beat, model.cancels_filling,
              model.cancels_complete, model.cancels_writing);
     $display("attn_scorer_tb: %0d resets during a pass, %0d during a summary transfer", resets_in_pass, resets_in_transfer);
+    $display("attn_scorer_tb: newest block numbers, %0d inside the window, %0d outside", newest_inside, newest_outside);
     if (mismatches != 0 || model.protocol_errors != 0) begin
       bench_fail($sformatf("%0d mismatches, %0d model errors", mismatches, model.protocol_errors));
     end

@@ -334,8 +334,13 @@ module attn_tb;
   logic signed [7:0] staged_q [64];
   logic [15:0]  staged_scale  = '0;
   int           staged_length = 0;
+  int           staged_newest = 0;
+  int           staged_second_newest = 0;
   int           queries_staged  = 0;
   int           queries_dropped = 0;
+  int           newest_unwrapped = 0;
+  int           newest_inside    = 0;
+  int           newest_outside   = 0;
 
   // Refill framing as the top counts it
   int           refill_count   = 0;
@@ -424,6 +429,15 @@ module attn_tb;
     end
   endfunction
 
+  // Kinds of newest block numbers among the staged queries
+  function automatic void count_newest(int length, int newest, int second_newest);
+    int blocks;
+    blocks = block_count(length);
+    if (newest == blocks - 1 && second_newest == ((blocks - 2) & 127)) newest_unwrapped++;
+    newest_inside  += int'(newest < blocks) + int'(second_newest < blocks);
+    newest_outside += int'(newest >= blocks) + int'(second_newest >= blocks);
+  endfunction
+
   function automatic string list_text(int a [$]);
     string text;
     text = "";
@@ -449,8 +463,8 @@ module attn_tb;
     candidate_count = found.size();
     if (candidate_count > 1) passes_ambiguous++;
     foreach (found[i]) begin
-      run_pass(staged_q, staged_scale, staged_length, keys, values, valid,
-               found[i][15:0], found[i][16], beats, tokens);
+      run_pass(staged_q, staged_scale, staged_length, staged_newest, staged_second_newest,
+               keys, values, valid, found[i][15:0], found[i][16], beats, tokens);
       for (int b = 0; b < 4; b++) candidate_beats[i][b] = beats[b];
       candidate_tokens[i] = tokens;
       candidate_config[i] = found[i];
@@ -459,7 +473,8 @@ module attn_tb;
     if (inject == "result") candidate_beats[0][1][37] = ~candidate_beats[0][1][37];
     if (check_survivors) begin
       int survivors [$];
-      pass_survivors(staged_q, keys, valid, staged_length, found[0][15:0], found[0][16], survivors);
+      pass_survivors(staged_q, keys, valid, staged_length, staged_newest, staged_second_newest,
+                     found[0][15:0], found[0][16], survivors);
       if (inject == "survivors") void'(survivors.pop_back());
       if (list_text(survivors) != list_text(expected_survivors)) begin
         fail($sformatf("pass %0d has survivors %s, the workload needs %s", pass_number,
@@ -620,8 +635,11 @@ module attn_tb;
               staged_cycle  = c + 1;
               staged_scale  = query_data[15:0];
               staged_length = length;
+              staged_newest = int'(query_data[33:27]);
+              staged_second_newest = int'(query_data[40:34]);
               for (int i = 0; i < 64; i++) staged_q[i] = query_beats[i / 16][8 * (i % 16) +: 8];
               queries_staged++;
+              count_newest(length, staged_newest, staged_second_newest);
             end else begin
               queries_dropped++;
             end
@@ -783,6 +801,34 @@ module attn_tb;
     end
   end
 
+`ifdef SCORER_QUERY_CHECK
+
+  // ==========================================================================
+  // Beat 4 at the scorer's query port
+  // ==========================================================================
+
+  // The sign-off bench must not reach inside the design, since it also runs
+  // on flat netlists, so this check is built only into the project's own
+  // simulation of the RTL.
+  int scorer_tail_checks = 0;
+
+  always @(posedge core_clk) begin
+    if (checks_on && core_sync2 && dut.u_scorer.qry_valid === 1'b1 && dut.u_scorer.qry_last === 1'b1) begin
+      logic [127:0] beat;
+      beat = dut.u_scorer.qry_data;
+      if (!staged) begin
+        fail("the scorer's query port carries beat 4 with no query staged");
+      end else if (beat[33:27] !== 7'(staged_newest) || beat[40:34] !== 7'(staged_second_newest) ||
+                   beat[127:41] !== '0 || beat[26:0] !== {11'(staged_length), staged_scale}) begin
+        fail($sformatf("beat 4 at the scorer is %h, newest %0d and %0d, length %0d and scale %h were staged",
+                       beat, staged_newest, staged_second_newest, staged_length, staged_scale));
+      end
+      scorer_tail_checks++;
+    end
+  end
+
+`endif
+
   // ==========================================================================
   // Stimulus functions
   // ==========================================================================
@@ -871,22 +917,92 @@ module attn_tb;
     query_queue_gap.push_back(gap);
   endfunction
 
-  function automatic logic [127:0] query_beat(int beat, logic [15:0] scale, int length);
+  function automatic logic [127:0] element_beat(int beat);
+    logic [127:0] data;
+    for (int j = 0; j < 16; j++) data[8 * j +: 8] = make_q[16 * beat + j];
+    return data;
+  endfunction
+
+  // Whether bits 40:27 of a beat of make_q carry the block number
+  function automatic bit named_by_elements(int block);
+    for (int beat = 0; beat < 4; beat++) begin
+      logic [127:0] data;
+      data = element_beat(beat);
+      if (int'(data[33:27]) == block || int'(data[40:34]) == block) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // Next block number, modulo 128, that neither make_q nor the other carries
+  function automatic int free_block(int block, int other);
+    while (named_by_elements(block) || block == other) block = (block + 1) % 128;
+    return block;
+  endfunction
+
+  // Newest blocks taken from a random word. A quarter are those of a window
+  // that has not wrapped, the rest lie in the window or outside it. Values
+  // that bits 40:27 of beats 0 to 3 carry are moved on, so that a wrong beat
+  // at the scorer differs from beat 4.
+  function automatic void newest_pair(int length, logic [31:0] word, output int newest, output int second_newest);
+    int blocks;
+    int outside;
+    blocks  = block_count(length);
+    if (blocks < 1) blocks = 1;
+    if (blocks > 128) blocks = 128;
+    outside = 128 - blocks;
+    case (word[1:0])
+      2'd0: begin
+        newest        = blocks - 1;
+        second_newest = (blocks - 2) & 127;
+      end
+      2'd1: begin
+        newest        = int'(word[8:2]) % blocks;
+        second_newest = int'(word[15:9]) % blocks;
+      end
+      2'd2: begin
+        newest        = (outside > 0) ? blocks + int'(word[8:2]) % outside : int'(word[8:2]);
+        second_newest = (outside > 0) ? blocks + int'(word[15:9]) % outside : int'(word[15:9]);
+      end
+      default: begin
+        newest        = int'(word[8:2]) % blocks;
+        second_newest = (outside > 0) ? blocks + int'(word[15:9]) % outside : int'(word[15:9]);
+        if (word[16]) begin
+          int swap;
+          swap          = newest;
+          newest        = second_newest;
+          second_newest = swap;
+        end
+      end
+    endcase
+    newest        = free_block(newest, -1);
+    second_newest = free_block(second_newest, newest);
+  endfunction
+
+  // Beat 4 takes the newest blocks given, or a random pair for a negative newest
+  function automatic logic [127:0] query_beat(int beat, logic [15:0] scale, int length,
+                                              int newest = -1, int second_newest = -1);
     logic [127:0] data;
     if (beat < 4) begin
-      for (int j = 0; j < 16; j++) data[8 * j +: 8] = make_q[16 * beat + j];
+      data = element_beat(beat);
     end else begin
       data = {$urandom(), $urandom(), $urandom(), $urandom()};
+      if (newest < 0) newest_pair(length, data[127:96], newest, second_newest);
       data[15:0]  = scale;
       data[26:16] = 11'(length);
+      data[33:27] = 7'(newest);
+      data[40:34] = 7'(second_newest);
     end
     return data;
   endfunction
 
   // Queues make_q as a well-formed query
-  function automatic void push_query(int length, logic [15:0] scale, int from = 0, int gap = 0);
+  function automatic void push_query(int length, logic [15:0] scale, int from = 0, int gap = 0,
+                                     int newest = -1, int second_newest = -1);
+    if (newest >= 0 && (named_by_elements(newest) || named_by_elements(second_newest))) begin
+      fail($sformatf("the query elements carry newest block %0d or %0d in bits 40:27", newest, second_newest));
+    end
     for (int beat = 0; beat < 5; beat++) begin
-      push_query_beat(query_beat(beat, scale, length), beat == 4, (beat == 0) ? from : 0,
+      push_query_beat(query_beat(beat, scale, length, newest, second_newest), beat == 4, (beat == 0) ? from : 0,
                       (gap > 0) ? $urandom_range(gap) : 0);
     end
   endfunction
@@ -1209,6 +1325,9 @@ module attn_tb;
   task automatic run_corners();
     int survivors [$];
     int lengths [4] = '{1, 8, 9, 1024};
+    int wrapped_length        [3] = '{1024, 1024, 720};
+    int wrapped_newest        [3] = '{41, 12, 12};
+    int wrapped_second_newest [3] = '{40, 90, 90};
     reset_all();
     ring_write(16'd0, 1'b1);
     settle();
@@ -1227,9 +1346,10 @@ module attn_tb;
     for (int b = 0; b < 128; b++) push_block(b, (b == 0) ? KIND_HIGH : KIND_LOW);
     wait_refill_done();
     make_signed_query(8, 40);
-    pass_survivors(make_q, keys, valid, 1024, 16'd0, 1'b1, survivors);
+    while (named_by_elements(127) || named_by_elements(126)) make_signed_query(8, 40);
+    pass_survivors(make_q, keys, valid, 1024, 127, 126, 16'd0, 1'b1, survivors);
     if (list_text(survivors) != "{0}") fail($sformatf("block 0 alone should survive, the model gives %s", list_text(survivors)));
-    push_query(1024, random_scale(110, 118));
+    push_query(1024, random_scale(110, 118), 0, 0, 127, 126);
     wait_idle();
 
     // Window lengths, with and without skipping
@@ -1269,6 +1389,14 @@ module attn_tb;
     ready_low_left = 600;
     wait_idle();
     ready_mode = 0;
+
+    // Windows that have wrapped or were reloaded out of order
+    foreach (wrapped_length[i]) begin
+      make_random_query();
+      while (named_by_elements(wrapped_newest[i]) || named_by_elements(wrapped_second_newest[i])) make_random_query();
+      push_query(wrapped_length[i], random_scale(100, 122), 0, 0, wrapped_newest[i], wrapped_second_newest[i]);
+    end
+    wait_idle();
   endtask
 
   // ==========================================================================
@@ -1433,6 +1561,11 @@ module attn_tb;
   localparam logic [15:0] MARGIN_B = 16'd50000;
   localparam logic [15:0] PROBE_SCALE = 16'h3800;
 
+  // Newest blocks outside the window, which bits 40:27 of the probe query's
+  // beats 0 to 3 do not carry
+  localparam int PROBE_NEWEST        = 3;
+  localparam int PROBE_SECOND_NEWEST = 127;
+
   task automatic fill_probe_blocks();
     push_block(0, KIND_CODE, 6);
     push_block(1, KIND_CODE, 3);
@@ -1446,11 +1579,11 @@ module attn_tb;
   task automatic check_probe_patterns();
     int survivors [$];
     make_probe_query();
-    pass_survivors(make_q, keys, valid, 24, MARGIN_A, 1'b1, survivors);
+    pass_survivors(make_q, keys, valid, 24, PROBE_NEWEST, PROBE_SECOND_NEWEST, MARGIN_A, 1'b1, survivors);
     if (list_text(survivors) != "{0}") fail($sformatf("probe survivors with margin A are %s", list_text(survivors)));
-    pass_survivors(make_q, keys, valid, 24, MARGIN_B, 1'b1, survivors);
+    pass_survivors(make_q, keys, valid, 24, PROBE_NEWEST, PROBE_SECOND_NEWEST, MARGIN_B, 1'b1, survivors);
     if (list_text(survivors) != "{0 1}") fail($sformatf("probe survivors with margin B are %s", list_text(survivors)));
-    pass_survivors(make_q, keys, valid, 24, MARGIN_A, 1'b0, survivors);
+    pass_survivors(make_q, keys, valid, 24, PROBE_NEWEST, PROBE_SECOND_NEWEST, MARGIN_A, 1'b0, survivors);
     if (list_text(survivors) != "{0 1 2}") fail($sformatf("probe survivors without skipping are %s", list_text(survivors)));
 
     // The three configurations must also give three different results
@@ -1459,9 +1592,9 @@ module attn_tb;
       logic [255:0] result_b [4];
       logic [255:0] result_off [4];
       int tokens;
-      run_pass(make_q, PROBE_SCALE, 24, keys, values, valid, MARGIN_A, 1'b1, result_a, tokens);
-      run_pass(make_q, PROBE_SCALE, 24, keys, values, valid, MARGIN_B, 1'b1, result_b, tokens);
-      run_pass(make_q, PROBE_SCALE, 24, keys, values, valid, MARGIN_A, 1'b0, result_off, tokens);
+      run_pass(make_q, PROBE_SCALE, 24, PROBE_NEWEST, PROBE_SECOND_NEWEST, keys, values, valid, MARGIN_A, 1'b1, result_a, tokens);
+      run_pass(make_q, PROBE_SCALE, 24, PROBE_NEWEST, PROBE_SECOND_NEWEST, keys, values, valid, MARGIN_B, 1'b1, result_b, tokens);
+      run_pass(make_q, PROBE_SCALE, 24, PROBE_NEWEST, PROBE_SECOND_NEWEST, keys, values, valid, MARGIN_A, 1'b0, result_off, tokens);
       if (result_a == result_b || result_b == result_off || result_a == result_off) begin
         fail("the probe results do not tell the configurations apart");
       end
@@ -1470,7 +1603,7 @@ module attn_tb;
 
   task automatic probe_pass();
     make_probe_query();
-    push_query(24, PROBE_SCALE);
+    push_query(24, PROBE_SCALE, 0, 0, PROBE_NEWEST, PROBE_SECOND_NEWEST);
     wait_idle();
   endtask
 
@@ -1568,7 +1701,7 @@ module attn_tb;
     ring_write(MARGIN_A, 1'b1);
     settle();
     make_probe_query();
-    push_query(24, PROBE_SCALE);
+    push_query(24, PROBE_SCALE, 0, 0, PROBE_NEWEST, PROBE_SECOND_NEWEST);
     wait_pass_started();
     ring_write(MARGIN_B, 1'b1);
     wait_idle();
@@ -1586,9 +1719,12 @@ module attn_tb;
   // every row of their upper bound trees takes a pair sum of the query. The
   // margin puts their upper bound one unit below the threshold and then on
   // it, so a bound that is off in either direction changes the survivors.
-  // The scale of 2^-7 keeps every token's weight above zero.
-  localparam logic [15:0] EDGE_SCALE  = 16'h3800;
-  localparam int          EDGE_LENGTH = 32;
+  // The scale of 2^-7 keeps every token's weight above zero. The newest
+  // blocks lie outside the window.
+  localparam logic [15:0] EDGE_SCALE         = 16'h3800;
+  localparam int          EDGE_LENGTH        = 32;
+  localparam int          EDGE_NEWEST        = 5;
+  localparam int          EDGE_SECOND_NEWEST = 127;
 
   function automatic void make_edge_query();
     for (int d = 0; d < 64; d++) make_q[d] = 8'(20 + d);
@@ -1597,13 +1733,13 @@ module attn_tb;
   task automatic edge_pass(int margin, string expected);
     int survivors [$];
     make_edge_query();
-    pass_survivors(make_q, keys, valid, EDGE_LENGTH, 16'(margin), 1'b1, survivors);
+    pass_survivors(make_q, keys, valid, EDGE_LENGTH, EDGE_NEWEST, EDGE_SECOND_NEWEST, 16'(margin), 1'b1, survivors);
     if (list_text(survivors) != expected) begin
       fail($sformatf("edge survivors with margin %0d are %s, the test needs %s", margin, list_text(survivors), expected));
     end
     ring_write(16'(margin), 1'b1);
     settle();
-    push_query(EDGE_LENGTH, EDGE_SCALE);
+    push_query(EDGE_LENGTH, EDGE_SCALE, 0, 0, EDGE_NEWEST, EDGE_SECOND_NEWEST);
     wait_idle();
   endtask
 
@@ -1717,7 +1853,7 @@ module attn_tb;
 
     // Random start state: a pass, a query load and a packet in flight
     make_probe_query();
-    push_query(24, PROBE_SCALE, 0, 2);
+    push_query(24, PROBE_SCALE, 0, 2, PROBE_NEWEST, PROBE_SECOND_NEWEST);
     make_random_query();
     push_query($urandom_range(64, 1), random_scale(100, 122), 0, 40);
     push_block(3 + $urandom_range(20), KIND_CENTER, 0, 0, 3);
@@ -1814,6 +1950,12 @@ module attn_tb;
     $display("INFO %0d of %0d window tokens survived, %0d passes returned only zeros", tokens_total, window_total, zero_passes);
     $display("INFO core resets cut %0d passes, %0d packets and %0d queries; %0d passes had two configurations possible",
              passes_aborted, packets_aborted, queries_cut, passes_ambiguous);
+    $display("INFO newest blocks: %0d queries as in a window that has not wrapped, %0d numbers inside the window, %0d outside",
+             newest_unwrapped, newest_inside, newest_outside);
+`ifdef SCORER_QUERY_CHECK
+    $display("INFO %0d query beats 4 checked at the scorer's port", scorer_tail_checks);
+    if (scorer_tail_checks == 0) fail("no query beat 4 reached the scorer's port");
+`endif
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors", errors);
     $finish;
