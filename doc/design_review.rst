@@ -12,7 +12,10 @@ Bermejo-ATTN design review
 
 The plan was reviewed before design work by reading it against the
 requirements and working concrete cases through it. Findings DR-1 to DR-11
-come from the first reading and DR-12 to DR-15 from a second one. Each
+come from the first reading and DR-12 to DR-15 from a second one. DR-16
+comes from the second reading's case of a wrapped window, and DR-17 to DR-19
+from a reading of the late change against the RTL. They changed the RTL
+after its freeze, in query beat 4 and the top's staging. Each
 finding below has its failing case, its severity, the fix taken into the
 specification or the reason for none, and the test or run that covers it.
 Test names are runs of the top-level bench (``attn_tb``) or the scorer bench
@@ -49,14 +52,15 @@ DR-6   high      A core reset between query beats makes the     query_last frami
 DR-7   high      With every block surviving, pairs already in   The scan reads a pair only while the free      attn_scorer_tb +test=full
                  the bound pipeline find the queue full.        entries are at least twice the pairs in flight
                                                                 plus two.
-DR-8   none      Insertion delay at the top's output registers  None. Port budgets count from the mean clock   Top sign-off timing, checks sdc and
-                 was taken to add to the output budget.         arrival, so only the spread of arrivals        clocks (not yet run)
-                                                                counts.
+DR-8   none      Insertion delay at the top's output registers  None. Port budgets count from the mean clock   Top sign-off run 43, checks sdc and
+                 was taken to add to the output budget.         arrival, so only the spread of arrivals        clocks pass, port registers within
+                                                                counts.                                        32.2 ps of the mean at SS
 DR-9   medium    A 236 um scorer cannot hold its logic at 48%.  The scorer outline is derived from its         Synthesis area, placed utilization 46.4%
                                                                 synthesized area, 341 x 72 um.
-DR-10  high      A 7 um band under the inner macros cannot hold A 21 um loop column between the inner macros,  Placed utilization of the loop column
-                 the loop, queue, issue stage and the late      with the wide port registers at the foot of    (loop logic not yet held there)
-                 change.                                        regions A and B.
+DR-10  high      A 7 um band under the inner macros cannot hold A 21 um loop column between the inner macros,  Scorer placement, run 35: the column
+                 the loop, queue, issue stage and the late      with the wide port registers at the foot of    37.2% utilized, 58.9% of the loop's
+                 change.                                        regions A and B.                               cell area in it, 99.9% in its guide
+                                                                                                               (the column and the foot band below)
 DR-11  high      A 15 um north band cannot hold the slice       Logic regions between facing macros, now 20 um Placed utilization by region, global
                  datapath.                                      wide, and a 16 um north band.                  route overflow 0
 DR-12  high      The busy flags of a new pass reach the refill  Every bank counts as busy for 10 cycles from   attn_tb +test=dr1 and the bench's start-
@@ -73,4 +77,17 @@ DR-15  high      A summary still pending when a newer packet    The newer packet
                  for the same block opens makes the block       older summary in the top's slot, in transfer   +test=cancel
                  valid, and a malformed newer packet then       and in the scorer's buffer.
                  leaves it valid.
+DR-16  high      Once the window has wrapped, the length no     Query beat 4 carries the newest block N1 and   attn_tb +test=corners with L = 1,024,
+                 longer tells which blocks are newest, so a     the second newest N2, staged by the top and    N1 = 41 and N2 = 40, the beat 4 check of
+                 keep rule derived from it keeps the wrong      forwarded to the scorer unchanged.             ``make latency``, and revision B's
+                 blocks.                                                                                       wrapped-window test
+DR-17  high      The top stages only bits 26:0 of beat 4, so a  Rejected for the current RTL, which stages     The beat 4 check of ``make latency`` on
+                 scorer reading N there sees 0 and keeps the    and forwards bits 40:0. The finding held for   every pass, which fails with the
+                 wrong blocks.                                  the netlist before this change.                sender's bits 40:27 dropped
+DR-18  medium    The scorer's query register loads every beat,  Revision B latches N1 and N2 at pass start.    Revision B's scorer bench, with beats 0
+                 so bits 33:27 hold query elements in the                                                      to 3 whose bits 40:27 name other blocks
+                 cycles that the loop reads.
+DR-19  medium    With blocks reloaded out of order, one number  Beat 4 carries both numbers, so the scorer     attn_tb +test=corners with N1 = 12 and
+                 cannot name the second newest block.           only compares.                                 N2 = 90, and revision B's test of the
+                                                                                                               same window
 ====== ========= ============================================== ============================================== ========================================
