@@ -440,18 +440,21 @@ Item         Size (um)        Derivation
 ============ ================ ==================================================
 Slice        106.92 x 184.14  2 x (2 x 16.72 + 20.0) wide, 2 x 84 + 1 + 15 high,
                               about 4,700 um2 of cells in 8,395 um2 at 56%
-Scorer       341.01 x 72.36   4 x 33.25 + 2 x 93.5 + 21.1 wide, 46.8 + 25 high,
-                              about 8,780 um2 of cells in 18,267 um2 at 48%
+Scorer       341.01 x 65.88   4 x 33.25 + 2 x 93.5 + 21.1 wide, 46.8 + 18.5 high,
+                              about 7,690 um2 of cells in 16,057 um2 at 48%
 Top band     435.24 x 34.02   height set by the wires that cross it
-East region  94.23 x 72.36    die width less scorer and channel
-Die          435.24 x 291.06  184.14 + 34.02 + 72.36 high, ratio 1.50
+East region  94.23 x 65.88    die width less scorer and channel
+Die          435.24 x 284.58  184.14 + 34.02 + 65.88 high, ratio 1.53
 ============ ================ ==================================================
 
 The slices stand at a pitch of 108.864 um, 1.94 um apart. Channels between
 partitions, and between a partition and the die edge, are at most 10 um
 wide. The first outlines were sized from the cell estimates (slice 96.1 x
 184.1, scorer 272 x 54, die 392 x 272); the slice and the scorer came to 1.8
-and 2.6 times their estimated cells, and the scorer's cells did not fit.
+and 2.6 times their estimated cells, and the scorer's cells did not fit. The scorer was
+then sized at 341.01 x 72.36 um from 8,780 um2 of cells. Once synthesis
+propagated constants across its bound trees, its cells came to 7,690 um2,
+12% less, and its foot band was made 6.48 um lower.
 
 6.2 Slice
 ---------
@@ -476,7 +479,7 @@ region B, ``u_cmin_odd`` (R0). Regions A and B, 93.5 um wide, hold the bound
 trees of the even and odd block, so that 512 read bits enter each region
 from both sides. The loop column, 21 um wide between the backs of the two
 inner macros, holds the threshold loop, the queue, the issue stage, the
-spare cells and the narrow port registers. A foot band 25 um high runs below
+spare cells and the narrow port registers. A foot band 18.5 um high runs below
 the macros, with the ``sum_`` and ``qry_`` registers at the foot of regions A
 and B next to the south-edge pins. Each lane holds its own copy of the query register and its pair sums,
 and each macro parity its own copy of the summary write data, both loaded

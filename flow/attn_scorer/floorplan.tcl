@@ -3,16 +3,18 @@
 # Block scorer outline, summary macros and pins
 # ============================================================================
 
-# Outline, from 8,780 um2 of cells after the scan swap at 48% utilization
-#   cells   7,650 um2 synthesized, 8,780 um2 with scan flops
-#   free    8,780 / 0.48 = 18,290 um2, plus 6,224 um2 of macros = 24,500 um2
+# Outline, from 7,686 um2 of cells after the scan swap at 48% utilization
+#   cells   7,212 um2 synthesized, 7,686 um2 with scan flops
+#   free    7,686 / 0.48 = 16,013 um2, plus 6,224 um2 of macros = 22,237 um2
 #   width   4 x 33.25 + 93.49 region A + 21.07 loop column + 93.43 region B = 341.01 (6315 sites)
-#   height  0.27 + 24.98 foot band + 46.80 macro row + 0.31 = 72.36 (268 rows)
-#   free    24,491 core - 6,224 macros = 18,267 um2, 8,780 um2 of cells at 48%
+#   height  0.27 + 18.50 foot band + 46.80 macro row + 0.31 = 65.88 (244 rows)
+#   free    22,281 core - 6,224 macros = 16,057 um2, 7,686 um2 of cells at 47.9%
+# The first outline, 72.36 um high, came from 8,780 um2 of cells, before
+# synthesis propagated constants across the bound trees' units.
 # The core stops one row short of the south and north edges, so that the
 # outer rails keep their vias and the M5 straps end clear of the pins.
 set die_width  341.010
-set die_height 72.360
+set die_height 65.880
 initialize_floorplan -die_area "0 0 $die_width $die_height" \
   -core_area "0 0.270 $die_width [expr {$die_height - 0.270}]" \
   -site asap7sc7p5t
@@ -22,7 +24,7 @@ source $platform_dir/openRoad/make_tracks.tcl
 # The even and odd pairs face their pin edges across regions A and B, and
 # the loop column stands between the backs of the inner two. Origins are on
 # the site grid in x and on the M4 track pitch in y.
-set macro_y 25.248
+set macro_y 18.768
 set macro_columns {
   cmax_even {0.000   MY}
   cmin_even {126.738 R0}
@@ -61,9 +63,8 @@ spread_pins [lrange $narrow_ports $half end] M5 south 170.79 190.50
 spread_pins [bus_bits sum_data 0 127]  M5 south 216.00 305.00
 
 # Tie fanout
-# Synthesis keeps each unit a module, so constants at module inputs reach the
-# netlist as 305 tie cells with 6,472 loads, up to 227 on one cell, and the
-# routed slew on those nets reached 1.02 ns. Each load gets a tie of its own,
-# placed beside it.
+# Each load of a tie cell gets a tie of its own, placed beside it. Since
+# synthesis propagates constants across the bound trees, 7 ties with 46
+# loads are left.
 repair_tie_fanout TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout TIEHIx1_ASAP7_75t_L/H

@@ -9,10 +9,10 @@
 # queue, issue stage, scan control and block flags. The foot band under the
 # macros holds the query and summary registers next to the south-edge pins.
 set placement_regions {
-  region_a    { 33.250  25.248 126.738 72.090}  {g_lane*0*.u_bound/*}
-  loop_column {159.988  25.248 181.062 72.090}  {u_threshold/* u_queue/* u_issue/* u_scan/* u_flags/*}
-  region_b    {214.312  25.248 307.746 72.090}  {g_lane*1*.u_bound/*}
-  foot_band   {  0.000   0.270 341.010 25.248}  {u_query/* u_buffer/*}
+  region_a    { 33.250  18.768 126.738 65.610}  {g_lane*0*.u_bound/*}
+  loop_column {159.988  18.768 181.062 65.610}  {u_threshold/* u_queue/* u_issue/* u_scan/* u_flags/*}
+  region_b    {214.312  18.768 307.746 65.610}  {g_lane*1*.u_bound/*}
+  foot_band   {  0.000   0.270 341.010 18.768}  {u_query/* u_buffer/*}
 }
 
 # The bound trees are not fenced. Fenced, the legalizer could not move the
@@ -29,9 +29,9 @@ set fenced_regions {}
 # tree sat in its region and the loop logic in the foot band, and global
 # routing overflowed by 52,342 over the inner macros.
 set guided_regions {
-  lane_even {{ 33.250   0.270 126.738 72.090}}  {{^g_lane\W+0\W+\.u_bound/} {^u_buffer/u_data_even/}}
-  loop      {{159.988   0.270 181.062 72.090}}  {{^u_(threshold|queue|issue|scan|flags)/}}
-  lane_odd  {{214.312   0.270 307.746 72.090}}  {{^g_lane\W+1\W+\.u_bound/} {^u_buffer/u_data_odd/}}
+  lane_even {{ 33.250   0.270 126.738 65.610}}  {{^g_lane\W+0\W+\.u_bound/} {^u_buffer/u_data_even/}}
+  loop      {{159.988   0.270 181.062 65.610}}  {{^u_(threshold|queue|issue|scan|flags)/}}
+  lane_odd  {{214.312   0.270 307.746 65.610}}  {{^g_lane\W+1\W+\.u_bound/} {^u_buffer/u_data_odd/}}
 }
 set feeder_patterns {{^u_read/} {^u_query/}}
 
@@ -40,8 +40,8 @@ set feeder_patterns {{^u_read/} {^u_query/}}
 # bit and every summary bit crossed both cuts. Each lane and each macro
 # parity now has its own copy, so only the beats cross.
 set routing_cuts {
-  cmin_even_middle 143.400 0.270 72.090
-  cmax_odd_middle  197.700 0.270 72.090
+  cmin_even_middle 143.400 0.270 65.610
+  cmax_odd_middle  197.700 0.270 65.610
 }
 
 # Target density five points above the utilization
@@ -52,5 +52,5 @@ set density_margin 0.05
 # Spare gate clusters, x and y in um, at the loop column's west and east edges
 # The threshold loop is the logic most likely to need a late change.
 set spare_clusters {
-  {161.0 30.0} {176.0 30.0} {161.0 50.0} {176.0 50.0} {161.0 68.0} {176.0 68.0}
+  {161.0 23.5} {176.0 23.5} {161.0 43.5} {176.0 43.5} {161.0 61.5} {176.0 61.5}
 }

@@ -5,13 +5,13 @@
 
 # Outline, from the partitions' outlines
 #   width   4 x 106.92 slices + 3 x 1.944 gaps + 2 x 0.864 edges = 435.24 (8060 sites)
-#   height  0.27 + 184.14 slices + 34.02 top band + 72.36 scorer + 0.27 = 291.06 (1078 rows), ratio 1.50
-#   east    435.24 - 341.01 scorer = 94.23 x 72.36 region for refill, summary and result
+#   height  0.27 + 184.14 slices + 34.02 top band + 65.88 scorer + 0.27 = 284.58 (1054 rows), ratio 1.53
+#   east    435.24 - 341.01 scorer = 94.23 x 65.88 region for refill, summary and result
 # The core stops one row short of the south and north edges, as in the
 # partitions. Partition origins sit on multiples of 0.432 um in x, so that
 # their M5 pins stay on the top's M5 tracks, and on whole rows in y.
 set die_width  435.240
-set die_height 291.060
+set die_height 284.580
 initialize_floorplan -die_area "0 0 $die_width $die_height" \
   -core_area "0 0.270 $die_width [expr {$die_height - 0.270}]" \
   -site asap7sc7p5t
@@ -57,4 +57,4 @@ spread_pins [bus_bits query_data 0 127]  M4 west  196.000 [lindex $top_band 1]
 spread_pins [concat [bus_bits refill_tdata 0 255] [bus_bits refill_tdest 0 6] \
   refill_tvalid refill_tready refill_tlast] M5 north 343.000 434.500
 spread_pins [concat result_valid result_ready result_last [bus_bits result_data 0 255]] \
-  M4 east [lindex $top_band 0] 290.500
+  M4 east [lindex $top_band 0] 284.000

@@ -8,7 +8,7 @@
 # are reported for utilization.
 set placement_regions {
   top_band    {  0.000 184.410 435.240 218.430}  {}
-  east_region {341.010 218.430 435.240 290.790}  {}
+  east_region {341.010 218.430 435.240 284.310}  {}
   core_reset  {396.000 197.000 406.000 203.000}  {u_reset/u_core_sync/*}
 }
 
