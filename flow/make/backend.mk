@@ -9,7 +9,7 @@ backend_common := flow/scripts/read_kit.tcl flow/scripts/read_corners.tcl $(wild
 
 cts_key    := $(call hash,flow/scripts/cts.tcl $(backend_common),$(place_key))
 route_key  := $(call hash,flow/scripts/route.tcl $(backend_common),$(cts_key))
-eco_key    := $(call hash,flow/scripts/eco.tcl flow/scripts/extract.tcl $(backend_common),$(route_key))
+eco_key    := $(call hash,flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/extract.tcl $(backend_common),$(route_key))
 finish_key := $(call hash,flow/scripts/finish.tcl flow/scripts/views.tcl $(backend_common),$(eco_key))
 
 cts:    $(STAMPS)/cts.$(cts_key)

@@ -163,36 +163,59 @@ proc size_slew_drivers {} {
   puts "eco: $resized drivers sized on their extracted wires"
 }
 
-# Detailed route with restarts at pins without access point
-# A pin that the kept wires of a neighbour leave without an access point
-# stops the router (DRT-1231). The nets of that pin's cell then lose their
-# wires and the router starts again, up to three times. After that every
-# signal wire comes off and the level is routed again on its global routes.
-# Clearing every wire within 2 um of the pin stalled the top at 1,744
-# violations after two restarts.
-proc route_with_restarts {route_command} {
-  global block changed_nets attempts
+# Detailed route in sessions of their own
+# A second detailed_route in one session starts from the router's memory of
+# the first, not from the database. At the top of run 44 the first attempt
+# stopped on DRT-1231 with 309 violations, the second started from those
+# 309 and ended on the same 309 boxes, and a fresh check of the written
+# wires found none of them. Each attempt therefore reads a written database
+# in a new session, clears the named nets there and writes 6_eco.odb.
+#
+# DRT-1231 stops a session where a kept wire reaches a pin's M2 shape in one
+# router window and the pin's access points lie in the next (run 44,
+# u_summary/slot[323] SE, a wire split at the window edge x = 323.19 um).
+# The nets of that pin's cell are then cleared as well, up to three times,
+# and after that every signal net.
+proc route_in_session {round input report names} {
+  global block build changed_nets attempts
   set restarts 0
-  while {[catch {tee -variable route_output $route_command} message]} {
+  while 1 {
+    set clear_file $build/6_eco_clear.txt
+    set out [open $clear_file w]
+    puts $out [join $names "\n"]
+    close $out
+    set log $build/logs/eco_route_${round}_[file rootname [file tail $report]]_$restarts.log
+    set ::env(ECO_ROUTE_INPUT)  $input
+    set ::env(ECO_ROUTE_CLEAR)  $clear_file
+    set ::env(ECO_ROUTE_REPORT) $report
+    catch {exec openroad -no_init -exit -threads $::env(THREADS) flow/scripts/eco_route.tcl >& $log}
+    set in [open $log]
+    set route_output [read $in]
+    close $in
+    if {[regexp {eco route: ([0-9]+) router violations} $route_output -> violations]} {
+      return $violations
+    }
     if {![regexp {Pin (\S+) does not have access point} $route_output -> pin_name]} {
-      error "eco: detailed route failed: $message"
+      error "eco: detailed route failed, see $log"
     }
     incr restarts
     incr attempts
     set inst [$block findInst [file dirname $pin_name]]
+    if {$restarts > 4} {
+      error "eco: $pin_name has no access point with every signal net cleared"
+    }
     if {$restarts <= 3 && $inst ne "NULL"} {
       puts "eco: $pin_name has no access point, the nets of [$inst getName] are routed again"
-      clear_nets $inst
-      continue
+      set nets [lmap iterm [$inst getITerms] {$iterm getNet}]
+    } else {
+      puts "eco: $pin_name has no access point, every signal net is routed again"
+      set nets [$block getNets]
     }
-    puts "eco: $pin_name has no access point, every signal net is routed again"
-    foreach net [$block getNets] {
-      if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-      odb::dbWire_destroy [$net getWire]
+    foreach net $nets {
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      lappend names [$net getName]
       dict set changed_nets [$net getName] $net
     }
-    eval $route_command
-    break
   }
 }
 
@@ -257,9 +280,9 @@ proc repair_round {round} {
     puts "eco: round $round changed no cell, the routed wires stand"
     return
   }
-  route_with_restarts [list detailed_route -output_drc $build/reports/eco_drc_$round.rpt \
-    -drc_report_iter_step 5 -verbose 1]
-  set violation_count [drt::detailed_route_num_drvs]
+  write_db $build/6_eco_placed.odb
+  set violation_count [route_in_session $round $build/6_eco_placed.odb \
+    $build/reports/eco_drc_$round.rpt {}]
 
   # Violations left by the router
   # The router's repair passes keep the unchanged wires, and a new net that
@@ -282,21 +305,18 @@ proc repair_round {round} {
       }
     }
     close $in
-    set cleared 0
+    set cleared {}
     foreach name [dict keys $names] {
       set net [$block findNet $name]
-      if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
-      odb::dbWire_destroy [$net getWire]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      lappend cleared $name
       dict set changed_nets $name $net
-      incr cleared
     }
-    puts "eco: $violation_count router violations, $cleared nets routed again"
-    if {$cleared == 0} break
-    route_with_restarts [list detailed_route -output_drc $build/reports/eco_drc_${round}_cleanup$cleanup.rpt \
-      -drc_report_iter_step 5 -verbose 1]
-    set violation_count [drt::detailed_route_num_drvs]
+    puts "eco: $violation_count router violations, [llength $cleared] nets routed again"
+    if {![llength $cleared]} break
+    set violation_count [route_in_session $round $build/6_eco.odb \
+      $build/reports/eco_drc_${round}_cleanup$cleanup.rpt $cleared]
   }
-  write_db $build/6_eco.odb
 
   # Extraction reorders every net's wire in the session's database, and a
   # database written after it lost M2 shapes in the GDS (4,896 minimum-area
