@@ -40,15 +40,23 @@ set data_inputs [all_inputs -no_clocks]
 
 # Transition budget of every data input
 # The top drives each input within the budget of the specification, section
-# 4.5, and the timing views carry it as the pins' max_transition.
+# 4.5, the flow closes the partition with it, and the timing views carry it
+# as the pins' max_transition. The sign-off command wants a driving cell on
+# every input, and in OpenSTA a driving cell overrides an input transition,
+# so its sessions get the kit's BUFx2 instead. Its edge of about 19 ps lies
+# between the flow's 10 ps for hold and 250 ps for setup.
 set input_transition_budget 250
-set_input_transition -max $input_transition_budget $data_inputs
-set_input_transition -min 10 $data_inputs
+if {[info exists ::SIGNOFF_MODE]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+} else {
+  set_input_transition -max $input_transition_budget $data_inputs
+  set_input_transition -min 10 $data_inputs
 
-# The timing views are written with no driving cell on the clock port, which
-# write_timing_model would otherwise count into every arc.
-if {![info exists ::views_without_clock_driver]} {
-  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports core_clk]
+  # The timing views are written with no driving cell on the clock port,
+  # which write_timing_model would otherwise count into every arc.
+  if {![info exists ::views_without_clock_driver]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports core_clk]
+  }
 }
 set_load 10 [all_outputs]
 

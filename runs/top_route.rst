@@ -382,3 +382,41 @@ iterations and was stopped. Since a full route of the same nets also ends
 there, the cause lies in the eco round's cells and placement, not in the
 incremental route, and it was not found. The line was not kept, and the
 top's hand-off layout is run 43's.
+
+12 Cause of run 44's router violations
+======================================
+
+Section 11 put the cause in the eco round's cells and placement. A later
+reading of run 44's databases found it in the router session instead. Run
+44's ``6_final.odb`` and the full reroute's ``6_eco.odb`` hold the same 309
+markers box for box, 285 of them within 0.15 um of a line of the router's
+window grid, where about 45 would fall by chance. The first
+``detailed_route`` of the eco round stopped on DRT-1231 at 40% of its first
+pass with 309 violations. The restart in the same session read no design,
+began at 309 and ended on the same boxes, since the router only updates
+the design it holds in memory. A fresh ``drt::check_drc`` of the band on
+the written wires found no short. It found 136 end-of-line, spacing and
+width markers, against 126 in run 43's signed-off layout. The band's
+density did not differ between the runs.
+
+==================================== ============ ============
+Figure                               Run 43       Run 44
+==================================== ============ ============
+Band utilization, placed             16.3%        16.7%
+Densest 10 x 8.5 um bin, placed      24.1%        25.1%
+Repair buffers in the band, routed   7,427        7,853
+Fresh check of the band, shorts      0            0
+Fresh check of the band, all         126          136
+==================================== ============ ============
+
+The DRT-1231 pin was the scan enable of ``u_summary/slot[323]``. The route
+stage had split a kept M2 wire of its net exactly on the window edge at
+x = 323.19 um and ended it on the pin's M2 strip, whose access points lie
+in the next window. The eco's incremental pass took the pin into the west
+window through that wire and found no access point there.
+
+The eco stage now routes in a session of its own each time
+(``eco_route.tcl`` on a written database), and clears the nets of a
+DRT-1231 pin's cell there before it starts again. On a copy of run 44's
+route database with run 44's scripts, that eco ended with 0 violations,
+setup +23.0 ps at SS and hold +5.9 ps at FF, in 1,536 s at 4 threads.
