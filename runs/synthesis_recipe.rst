@@ -87,3 +87,61 @@ block a cycle, so at one surviving block in sixteen the slices would be
 fed about half the time against the specification's goal of 98%.
 ``SCORE_LANES`` stays 2, and the outlines are derived from the measured
 areas instead (the floorplan record).
+
+6 Constants across the hierarchy
+================================
+
+With every unit kept as a module, the constant high bits of the bound rows
+and the constant low carries of the carry-save compressors stopped at module
+ports. The netlist held 305 tie cells with 6,472 loads, up to 227 on one
+cell, and 152 registers of constant value. The compressors and the bound
+groups hold no register and no name that the flow matches, so synthesis now
+merges them into the bound trees and the query unit before the hierarchy is
+kept (``flow/synth/flatten_units.tcl``). Every placement and guide pattern
+matches the same units as before.
+
+The cells and cell areas by unit are listed below, both lanes together,
+with the macros left out.
+
+============================== ======== ======== ============ ============
+Unit                           Cells    Cells    Area (um2)   Area (um2)
+                               before   after    before       after
+============================== ======== ======== ============ ============
+g_lane[*].u_bound, bound logic 43,350   41,620   5,952.1      4,972.0
+g_lane[*].u_bound.u_query      3,972    3,972    634.6        634.6
+u_query                        2,274    2,091    312.2        264.6
+u_threshold                    1,976    2,048    237.1        247.0
+u_buffer                       2,147    2,147    357.5        357.5
+u_read                         2,049    2,049    343.7        343.7
+u_flags                        1,013    1,013    124.3        124.3
+u_queue                        788      788      99.0         99.0
+u_scan                         338      338      44.7         44.8
+u_issue                        143      143      19.4         19.4
+u_memory, without macros       52       52       6.2          6.2
+attn_scorer, own logic         600      600      99.5         99.5
+Total                          58,702   56,861   8,230.2      7,212.5
+============================== ======== ======== ============ ============
+
+The tie cells and their loads by unit are listed below.
+
+============================== ============ ============ ===============================
+Unit                           Ties, loads  Ties, loads  Loads after
+                               before       after
+============================== ============ ============ ===============================
+g_lane[*].u_bound              286, 6,204   2, 16        buffers to constant carry bits
+u_query                        16, 245      2, 7         buffers to constant offset bits
+u_scan                         1, 1         1, 1         one buffer
+attn_scorer, own logic         2, 22        2, 22        scan_out buffers, u_queue inputs
+Total                          305, 6,472   7, 46        largest fanout 227 before, 15 after
+============================== ============ ============ ===============================
+
+Flip-flops went from 5,676 to 5,524. The sign-off command's equivalence
+check proved the new netlist equal to the previous one (every register of
+the previous netlist) and to the RTL, and gate simulation passed, in
+sessions of their own on the synthesized netlist. The u_threshold change
+comes from ABC mapping the unchanged unit in another order, not from
+constants. The LVT share fell from 84.4% to 38.3%, the rest RVT. Cell area
+fell by 12.4%, more than 2%, so the scorer's outline was derived again at
+48% (the specification, section 6.1). The slice's netlist has one tie cell,
+on its scan outputs, and the top's three, on a scan output and the reset
+synchronizers' asynchronous pins, so neither changed.

@@ -124,3 +124,98 @@ while 1 {
 }
 estimate_parasitics -placement
 puts [format "Register tree delay buffers removed: %d, leaving %.1f ps" $removed_buffers $offset]
+
+# Late port registers
+# The tree builder balances each gated subtree by its own model, and in run
+# 49's tree stage two gated subtrees of the result transfer reached their
+# registers 48 and 53 ps after the mean at SS, against a limit of 53.6 ps,
+# where every other port register lay within 35 ps. While the latest port
+# register lies more than 40 ps after the mean, the nearest delay buffer on
+# its clock path leaves the tree, if that brings every port register closer
+# to the mean.
+set port_ports {}
+foreach port [get_ports -quiet [all_inputs -no_clocks]] {
+  if {[get_full_name $port] ni {scan_en scan_in}} {
+    lappend port_ports $port
+  }
+}
+set port_cells [dict create]
+foreach cell [get_fanout -from $port_ports -flat -endpoints_only -only_cells -trace_arcs enabled] {
+  dict set port_cells [get_full_name $cell] 1
+}
+foreach cell [get_fanin -to [all_outputs] -flat -startpoints_only -only_cells -trace_arcs enabled] {
+  dict set port_cells [get_full_name $cell] 1
+}
+
+proc port_register_offsets {port_cells} {
+  set pins [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk]
+  set sum 0.0
+  dict for {pin corners} $pins {
+    set sum [expr {$sum + [dict get $corners SS]}]
+  }
+  set mean [expr {$sum / [dict size $pins]}]
+  set offsets {}
+  dict for {pin corners} $pins {
+    set name [sta::get_full_name $pin]
+    if {[dict exists $port_cells [file dirname $name]]} {
+      lappend offsets [list $name [expr {([dict get $corners SS] - $mean) * 1e12}]]
+    }
+  }
+  return [lsort -real -index 1 $offsets]
+}
+
+proc worst_offset {offsets} {
+  return [expr {max(abs([lindex $offsets 0 1]), abs([lindex $offsets end 1]))}]
+}
+
+# Nearest delay buffer above a register's clock pin, through buffers and gates
+proc delay_buffer_above {pin_name} {
+  global block
+  set term [sta::sta_to_db_pin [get_pins $pin_name]]
+  while 1 {
+    set driver [[$term getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    set inst [$driver getInst]
+    if {[string match delaybuf_* [$inst getName]]} {
+      return $inst
+    }
+    set term [$inst findITerm A]
+    if {$term eq "NULL"} {
+      set term [$inst findITerm CLK]
+    }
+    if {$term eq "NULL" || [$term getNet] eq "NULL"} {
+      return NULL
+    }
+  }
+}
+
+set offsets [port_register_offsets $port_cells]
+set late_removed 0
+while {[lindex $offsets end 1] > 40.0 && [lindex $offsets end 1] >= -[lindex $offsets 0 1]} {
+  set buffer [delay_buffer_above [lindex $offsets end 0]]
+  if {$buffer eq "NULL"} break
+  set input_net  [[$buffer findITerm A] getNet]
+  set output_net [[$buffer findITerm Y] getNet]
+  set loads {}
+  foreach term [$output_net getITerms] {
+    if {[$term isInputSignal]} { lappend loads $term }
+  }
+  move_pins $loads $input_net
+  estimate_parasitics -placement
+  set next_offsets [port_register_offsets $port_cells]
+  if {[worst_offset $next_offsets] >= [worst_offset $offsets]} {
+    move_pins $loads $output_net
+    estimate_parasitics -placement
+    break
+  }
+  puts [format "Delay buffer %s removed above %s, %.1f ps after the mean" \
+    [$buffer getName] [lindex $offsets end 0] [lindex $offsets end 1]]
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output_net
+  set offsets $next_offsets
+  incr late_removed
+}
+puts [format "Delay buffers removed above late port registers: %d, port registers from %.1f to %.1f ps" \
+  $late_removed [lindex $offsets 0 1] [lindex $offsets end 1]]
