@@ -1,16 +1,16 @@
 name,figure,value
-attn_scorer,cell_area_um2,9777.48
-attn_scorer,core_area_um2,24491.3
-attn_scorer,die_area_um2,24675.5
+attn_scorer,cell_area_um2,8543.97
+attn_scorer,core_area_um2,22281.6
+attn_scorer,die_area_um2,22465.7
 attn_scorer,excepted_endpoints,0
 attn_scorer,exceptions,2
-attn_scorer,hold_slack_ns,0.003329
+attn_scorer,hold_slack_ns,0.004534
 attn_scorer,period_ns,1.071
-attn_scorer,power_mw,46.629
-attn_scorer,setup_slack_ns,0.006416
-attn_scorer,synth_cells,58702
-attn_scorer,timed_endpoints,24614
-attn_scorer,wire_length_um,519639
+attn_scorer,power_mw,46.1579
+attn_scorer,setup_slack_ns,0.003287
+attn_scorer,synth_cells,56861
+attn_scorer,timed_endpoints,24294
+attn_scorer,wire_length_um,515608
 attn_slice,bench_pass_interval_cycles,166.9
 attn_slice,bench_slice_feed_pct,100
 attn_slice,cell_area_um2,4886.49
