@@ -65,4 +65,11 @@ No Level        Change                     Stage     WNS (ps) TNS (ns) Hold    D
 43 bermejo_attn register tree trimmed      eco       +14.5    0.0      +5.2 FF 0   0        3,699      top_route
 44 bermejo_attn 320 ps limit, whole design eco       +22.9    0.0      +5.9 FF 309 --       --         top_route (not kept)
 45 bermejo_attn clean clone of cc1f372     finish    +14.5    0.0      +5.2 FF 0   0        --         rebuild (equals run 43)
+46 attn_slice   250 ps input budget        eco       +3.0     0.0      +6.1 FF 0   0        --         closure (as run 47)
+47 attn_slice   budget, no root rules      eco       +3.0     0.0      +6.1 FF 0   0        4,882      closure
+48 attn_scorer  constants, 341.0 x 65.9    eco       +3.3     0.0      +6.1 FF 0   0        8,544      closure
+49 bermejo_attn budget views, chains by    eco       +36.5    0.0      +1.2 FF 0   0        --         closure
+                clock, delay cells
+50 bermejo_attn late port registers        eco       +40.7    0.0      +2.4 FF 0   0        TBD        closure
+                trimmed
 == ============ ========================== ========= ======== ======== ======= === ======== ========== ============================
