@@ -1,0 +1,150 @@
+.. ===========================================================================
+.. closure.rst
+.. Closure runs across the hierarchy, runs 46 to 50
+.. ===========================================================================
+
+==================================
+Closure across the hierarchy
+==================================
+
+1 Scope
+=======
+
+This record covers the runs that followed the first full sign-off of every
+level (runs 34, 35 and 43). They give the partitions' inputs a transition
+budget, count the flat session's port budgets from the level's own
+reference, remove the scorer's constant logic, group the top's scan chains
+by clock, route each eco pass in a session of its own and build the clock
+trees without root rules. The slice and the scorer were built in one clone
+(runs 47 and 48), and the top on their views in another (runs 49 and 50).
+
+2 Transition budget at the partitions' inputs
+=============================================
+
+Each partition input has a budget of 250 ps at every corner (the
+specification, section 4.5). The partitions' constraints give the flow an
+input transition of 250 ps for setup and 10 ps for hold on every data
+input, and ``views.tcl`` writes the budget into each view as the input
+pins' ``max_transition``. The sign-off command wants a driving cell on
+every input, and in OpenSTA a driving cell overrides an input transition,
+so its sessions read the kit's BUFx2 there instead (about 19 ps at SS on a
+slice input, against 250.7 ps with the transition alone).
+
+The figures below compare run 43's top layout, whose views had no limit,
+with the budget read against the same views rewritten with it.
+
+============= ============== ============== ==============================
+Corner        Worst input    Inputs over    Pin
+              slew           250 ps
+============= ============== ============== ==============================
+SS, run 43    912.6 ps       982 of 1,666   ``u_slice3/qry_data[7]``
+FF, run 43    823.4 ps       625 of 1,666   ``u_slice3/qry_data[7]``
+============= ============== ============== ==============================
+
+At the top's placement with the new views, repair inserted 1,899, 750 and
+798 buffers in its three passes, and no data input of a partition was over
+250 ps on the placement estimate.
+
+3 Flat timing reference
+=======================
+
+The top's own sign-off sees each partition as a view, so its port budgets
+count from the top register nearest the mean arrival of the top's own
+registers. The flat session has the partitions' registers in its netlist
+too, and the constraints' mean arrival took them in, which moved the
+reference about 25 ps earlier. The flat session now reads a copy of the
+constraints whose port budgets count from the level's own registers. On run
+43's layouts, hold at SS in functional mode went from -6.8 ps to +6.1 ps,
+the top's own sign-off figure, and setup stayed at -14.9 ps.
+
+4 Router violations
+===================
+
+The scorer's run 35 ended with 58 router violations in its final database,
+none of them found by the sign-off routing check. They are listed by class
+below.
+
+=================== ======= =====================================
+Class               Run 35  Layers
+=================== ======= =====================================
+Short               25      M2 to M5
+EolKeepOut          15
+Metal Spacing       9
+CutSpacingTable     6       V5
+SpacingEndOfLine    2
+Cut Short           1       V3
+Total               58      M2 11, M3 16, M4 21, V3 2, V5 6, M5 2
+=================== ======= =====================================
+
+Each one involved a net that the eco stage had made or changed, against a
+kept wire or a supply via, and the count stayed at 58 through every pass
+and both rounds. The eco's second pass also stopped on DRT-1231 at one
+``XNOR2x1`` pin in ``g_lane[1]``. The route stage had cut a kept M2 wire of
+its net on a line of the router's window grid (x = 232.56 um) and ended it
+on the pin's M2 shape, whose access points all lie on the other side. The
+window west of the line was routed again, since one of the eco's own
+violations lay in it, took the pin in through that wire and found no access
+point. The cause is the router's windowing, not the cell's site, and 90
+pins of run 35's route database had a cut end on their own M2 shape.
+
+The run 44 record (runs/top_route.rst, section 12) found that a second
+``detailed_route`` in one session starts from the router's memory of the
+first. The eco stage now routes each pass in a session of its own on a
+written database, clears the nets that a pass's violations name and routes
+them again, up to three times, and clears the nets of a DRT-1231 pin's cell
+the same way. Runs 47, 48 and 50 end with no router violation and met no
+DRT-1231.
+
+5 Clock roots
+=============
+
+A router session opened on a routed database read 259 violations at the
+scorer's double-spaced gated roots in runs 25 and 27, which the route stage
+had ended without, and every eco pass opens such a session. The trees are
+therefore built at the default rule (``-apply_ndr none``), and the eco
+stage clears no rule. The clock figures of the final layouts by corner
+(``make corner-figures``) are listed in section 8.
+
+6 The top's hold buffers
+========================
+
+Run 43's tree stage made 6,884 hold buffers (its summary counted 6,473,
+missing those inside modules), 502 um2 and a quarter of the top's cells.
+Each buffer was traced to the endpoints it serves and to their start
+points, and classed by the worst endpoint under the 10 ps repair margin.
+The classes are listed below.
+
+===================================== ======== ========== ==============================
+Class                                 Buffers  Area (um2) Cause
+===================================== ======== ========== ==============================
+Scan links                            4,717    343.9      links between the register
+                                                          tree and a gated subtree, or
+                                                          two subtrees (4,489)
+Port inputs                           1,515    110.4      5% OCV on 444 ps (FF) of
+                                                          latency, zero minimum delay
+Register to register, across subtrees 606      44.2       5% OCV past the shared root
+Scan enable                           31       2.3        scan_en freed during repair
+Partition to top                      15       1.1        slice 3 result into u_result
+Top to partition, configuration       0        0
+===================================== ======== ========== ==============================
+
+The tree splits the register tree from the gated branches right after the
+port wires, and two flops in different subtrees share only the root, so
+5% OCV on the rest of both clock paths exceeds a direct link of about
+30 ps. Scan stitching by location made 2,374 of the top's 4,015 links cross
+subtrees. On run 43's tree database with its hold buffers removed, one
+repair pass took 6,984 buffers as the flow stood, 3,194 with the chains
+grouped by clock net, and 1,682 delay cells with the chains grouped, the
+delay cells freed and the scan enable held. The top's scan chains now stand
+grouped by clock net, and its hold repair frees the delay cells. The port
+input class rests on the specification's 5% OCV, 10 ps hold uncertainty
+and zero minimum port delays, which stay as they are.
+
+7 Query beat 4
+==============
+
+Beat 4 carries N1 and N2 in bits 40:27. The top stages bits 40:0 and sends
+them to the scorer on beat 4. ``make latency`` builds the top bench with a
+check of the scorer's ``qry_data`` on every beat 4, which counted 25 checks
+in the workload run and 40 in the random run. With the sender's bits 40:27
+dropped, the first pass failed it.
