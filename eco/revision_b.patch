@@ -36,7 +36,7 @@ index da732a1..4363da6 100644
    );
  
 diff --git a/rtl/scorer/scorer_scan.sv b/rtl/scorer/scorer_scan.sv
-index d073683..e915941 100644
+index d073683..e32e1f1 100644
 --- a/rtl/scorer/scorer_scan.sv
 +++ b/rtl/scorer/scorer_scan.sv
 @@ -11,6 +11,8 @@ module scorer_scan #(
@@ -79,16 +79,18 @@ index d073683..e915941 100644
      end
    end
  
-@@ -109,6 +117,18 @@ module scorer_scan #(
+@@ -109,6 +117,20 @@ module scorer_scan #(
      end
    end
  
 +  // Kept blocks, decided a stage ahead of the loop
++  // Block 0 needs no flag, because it meets the starting threshold, which
++  // lies below every upper bound.
 +  for (genvar lane = 0; lane < LANES; lane++) begin : g_kept
 +    logic [6:0] block;
 +
 +    assign block      = 7'(stage_step[4]) * 7'(LANES) + 7'(lane);
-+    assign kept[lane] = (block == 7'd0) | (block == newest_block) | (block == second_block);
++    assign kept[lane] = (block == newest_block) | (block == second_block);
 +  end
 +
 +  always_ff @(posedge clock) begin
