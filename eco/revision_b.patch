@@ -1,8 +1,12 @@
 diff --git a/rtl/scorer/attn_scorer.sv b/rtl/scorer/attn_scorer.sv
-index da732a1..4363da6 100644
+index da732a1..5cada78 100644
 --- a/rtl/scorer/attn_scorer.sv
 +++ b/rtl/scorer/attn_scorer.sv
-@@ -66,6 +66,7 @@ module attn_scorer #(
+@@ -63,9 +63,11 @@ module attn_scorer #(
+   logic                  stage1_valid;
+   logic [STEP_WIDTH-1:0] stage1_step;
+   logic [LANES-1:0]      stage4_take;
++  logic [STEP_WIDTH-1:0] stage4_step;
    logic                  stage5_valid;
    logic [STEP_WIDTH-1:0] stage5_step;
    logic [LANES-1:0]      stage5_take;
@@ -10,86 +14,92 @@ index da732a1..4363da6 100644
    logic                  pipeline_idle;
    logic [7:0]            pipeline_progress;
    logic [LANES-1:0]      flag_read;
-@@ -156,6 +157,8 @@ module attn_scorer #(
-     .reset_n           (reset_n),
-     .pass_start        (pass_start),
-     .length            (qry_data_q[26:16]),
-+    .newest            (qry_data_q[33:27]),
-+    .second_newest     (qry_data_q[40:34]),
-     .queue_count       (queue_count),
-     .flag_read         (flag_read),
-     .load_scan         (load_scan),
-@@ -169,6 +172,7 @@ module attn_scorer #(
+@@ -92,6 +94,7 @@ module attn_scorer #(
+   logic [LANES*18-1:0] lower_sum;
+   logic [LANES*18-1:0] lower_carry;
+   logic [LANES-1:0]    keep;
++  logic [LANES-1:0]    push;
+   logic [LANES*7-1:0]  keep_block;
+ 
+   // Queue and issue
+@@ -166,6 +169,7 @@ module attn_scorer #(
+     .stage1_valid      (stage1_valid),
+     .stage1_step       (stage1_step),
+     .stage4_take       (stage4_take),
++    .stage4_step       (stage4_step),
      .stage5_valid      (stage5_valid),
      .stage5_step       (stage5_step),
      .stage5_take       (stage5_take),
-+    .stage5_kept       (stage5_kept),
-     .pipeline_idle     (pipeline_idle),
-     .pipeline_progress (pipeline_progress)
-   );
-@@ -266,6 +270,7 @@ module attn_scorer #(
-     .lower_carry  (lower_carry),
-     .stage5_valid (stage5_valid),
-     .stage5_take  (stage5_take),
-+    .stage5_kept  (stage5_kept),
+@@ -269,12 +273,26 @@ module attn_scorer #(
      .keep         (keep)
    );
  
-diff --git a/rtl/scorer/scorer_scan.sv b/rtl/scorer/scorer_scan.sv
-index d073683..e32e1f1 100644
---- a/rtl/scorer/scorer_scan.sv
-+++ b/rtl/scorer/scorer_scan.sv
-@@ -11,6 +11,8 @@ module scorer_scan #(
-   input  logic                  reset_n,
-   input  logic                  pass_start,
-   input  logic [10:0]           length,
++  scorer_keep #(
++    .LANES (LANES)
++  ) u_keep (
++    .clock         (core_clk),
++    .pass_start    (pass_start),
++    .newest        (qry_data_q[33:27]),
++    .second_newest (qry_data_q[40:34]),
++    .stage4_step   (stage4_step),
++    .stage5_kept   (stage5_kept)
++  );
++
++  // Kept blocks join the survivors of the loop
++  assign push = keep | (stage5_kept & stage5_take & {LANES{stage5_valid}});
++
+   scorer_queue #(
+     .LANES (LANES)
+   ) u_queue (
+     .clock      (core_clk),
+     .reset_n    (reset_n),
+-    .push       (keep),
++    .push       (push),
+     .push_block (keep_block),
+     .pop        (pop),
+     .head       (queue_head),
+diff --git a/rtl/scorer/scorer_keep.sv b/rtl/scorer/scorer_keep.sv
+new file mode 100644
+index 0000000..f9da4a4
+--- /dev/null
++++ b/rtl/scorer/scorer_keep.sv
+@@ -0,0 +1,44 @@
++// ============================================================================
++// scorer_keep.sv
++// Kept flags of the newest blocks
++// ============================================================================
++
++module scorer_keep #(
++  parameter  int LANES      = attn_pkg::SCORE_LANES,
++  localparam int STEP_WIDTH = 8 - LANES
++) (
++  input  logic                  clock,
++  input  logic                  pass_start,
 +  input  logic [6:0]            newest,
 +  input  logic [6:0]            second_newest,
-   input  logic [4:0]            queue_count,
-   input  logic [LANES-1:0]      flag_read,
-   output logic                  load_scan,
-@@ -24,6 +26,7 @@ module scorer_scan #(
-   output logic                  stage5_valid,
-   output logic [STEP_WIDTH-1:0] stage5_step,
-   output logic [LANES-1:0]      stage5_take,
-+  output logic [LANES-1:0]      stage5_kept,
-   output logic                  pipeline_idle,
-   output logic [7:0]            pipeline_progress
- );
-@@ -37,6 +40,9 @@ module scorer_scan #(
-   logic [5:0]            stage_valid;
-   logic [STEP_WIDTH-1:0] stage_step [6];
-   logic [LANES-1:0]      stage_take [2:5];
-+  logic [6:0]            newest_block;
-+  logic [6:0]            second_block;
-+  logic [LANES-1:0]      kept;
- 
-   // Window of the pass
-   assign length_minus_one = 10'(length - 11'd1);
-@@ -44,8 +50,10 @@ module scorer_scan #(
- 
-   always_ff @(posedge clock) begin
-     if (pass_start) begin
--      last_block  <= length_minus_one[9:3];
--      last_offset <= length_minus_one[2:0];
-+      last_block   <= length_minus_one[9:3];
-+      last_offset  <= length_minus_one[2:0];
++  input  logic [STEP_WIDTH-1:0] stage4_step,
++  output logic [LANES-1:0]      stage5_kept
++);
++
++  logic [6:0]       newest_block;
++  logic [6:0]       second_block;
++  logic [LANES-1:0] kept;
++
++  // Newest blocks of the pass
++  always_ff @(posedge clock) begin
++    if (pass_start) begin
 +      newest_block <= newest;
 +      second_block <= second_newest;
-     end
-   end
- 
-@@ -109,6 +117,20 @@ module scorer_scan #(
-     end
-   end
- 
++    end
++  end
++
 +  // Kept blocks, decided a stage ahead of the loop
 +  // Block 0 needs no flag, because it meets the starting threshold, which
 +  // lies below every upper bound.
 +  for (genvar lane = 0; lane < LANES; lane++) begin : g_kept
 +    logic [6:0] block;
 +
-+    assign block      = 7'(stage_step[4]) * 7'(LANES) + 7'(lane);
++    assign block      = 7'(stage4_step) * 7'(LANES) + 7'(lane);
 +    assign kept[lane] = (block == newest_block) | (block == second_block);
 +  end
 +
@@ -97,36 +107,24 @@ index d073683..e32e1f1 100644
 +    stage5_kept <= kept;
 +  end
 +
++endmodule
+diff --git a/rtl/scorer/scorer_scan.sv b/rtl/scorer/scorer_scan.sv
+index d073683..61ab293 100644
+--- a/rtl/scorer/scorer_scan.sv
++++ b/rtl/scorer/scorer_scan.sv
+@@ -21,6 +21,7 @@ module scorer_scan #(
+   output logic                  stage1_valid,
+   output logic [STEP_WIDTH-1:0] stage1_step,
+   output logic [LANES-1:0]      stage4_take,
++  output logic [STEP_WIDTH-1:0] stage4_step,
+   output logic                  stage5_valid,
+   output logic [STEP_WIDTH-1:0] stage5_step,
+   output logic [LANES-1:0]      stage5_take,
+@@ -112,6 +113,7 @@ module scorer_scan #(
    assign stage1_valid = stage_valid[1];
    assign stage1_step  = stage_step[1];
    assign stage4_take  = stage_take[4];
-diff --git a/rtl/scorer/scorer_threshold.sv b/rtl/scorer/scorer_threshold.sv
-index 4456eed..084ef60 100644
---- a/rtl/scorer/scorer_threshold.sv
-+++ b/rtl/scorer/scorer_threshold.sv
-@@ -22,6 +22,7 @@ module scorer_threshold #(
-   input  logic [LANES*18-1:0] lower_carry,
-   input  logic                stage5_valid,
-   input  logic [LANES-1:0]    stage5_take,
-+  input  logic [LANES-1:0]    stage5_kept,
-   output logic [LANES-1:0]    keep
- );
- 
-@@ -63,7 +64,7 @@ module scorer_threshold #(
-   end
- 
-   assign raise   = stage5_valid & stage5_update & ($signed(stage5_lower_max) > $signed(threshold));
--  assign keep[0] = stage5_valid & stage5_take[0] & (~skip_enable | upper_pass[0]);
-+  assign keep[0] = stage5_valid & stage5_take[0] & (~skip_enable | upper_pass[0] | stage5_kept[0]);
- 
-   if (LANES == 2) begin : g_pair
-     // verilator lint_off UNUSEDSIGNAL
-@@ -95,7 +96,7 @@ module scorer_threshold #(
-       stage5_cross_ok <= cross_ok;
-     end
- 
--    assign keep[1] = stage5_valid & stage5_take[1] & (~skip_enable | (upper_pass[1] & stage5_cross_ok));
-+    assign keep[1] = stage5_valid & stage5_take[1] & (~skip_enable | (upper_pass[1] & stage5_cross_ok) | stage5_kept[1]);
-   end else begin : g_block
-     assign lower_max = lower_bound[0];
-   end
++  assign stage4_step  = stage_step[4];
+   assign stage5_valid = stage_valid[5];
+   assign stage5_step  = stage_step[5];
+   assign stage5_take  = stage_take[5];

@@ -58,8 +58,8 @@ cycle in which stage 4 holds the pair, and are registered with it into stage
 5. In the loop the kept flag joins each survive decision through one OR
 gate, so the loop's depth grows by one gate and its cycle behaviour is that
 of section 2.5. Block 0 needs no flag in the scorer. It is decided against the
-starting threshold of -2^22, and no upper bound lies below -1,171,456
-(64 x 128 x 143), so block 0 survives whenever it takes part in both
+starting threshold of -2^22, and no upper bound lies below -918,464
+(64 x 127 x -113), so block 0 survives whenever it takes part in both
 revisions. The issue latency of section 4.2 is unchanged.
 
 The reference model applies the keep rule when it is set to revision B, and
