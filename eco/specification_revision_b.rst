@@ -54,11 +54,12 @@ The scorer latches N1 and N2 from bits 33:27 and 40:34 of its query input
 register in the pass start cycle, together with L. The numbers that later
 beats leave in that register have no effect on the pass. Each pair's kept
 flags are formed from its block numbers and the latched N1 and N2 in the
-cycle in which stage 4 holds the pair, and are registered with it into stage
-5. In the loop the kept flag joins each survive decision through one OR
-gate, so the loop's depth grows by one gate and its cycle behaviour is that
-of section 2.5. Block 0 needs no flag in the scorer. It is decided against the
-starting threshold of -2^22, and no upper bound lies below -918,464
+cycle in which stage 4 holds the pair, and are registered with it into
+stage 5. There the kept flag of a block that takes part joins the loop's
+survive decision through one OR gate ahead of the queue, so the loop's
+depth grows by one gate and its cycle behaviour is that of section 2.5.
+Block 0 needs no flag in the scorer. It is decided against the starting
+threshold of -2^22, and no upper bound lies below -918,464
 (64 x 127 x -113), so block 0 survives whenever it takes part in both
 revisions. The issue latency of section 4.2 is unchanged.
 
