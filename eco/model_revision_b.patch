@@ -1,5 +1,5 @@
 diff --git a/model/attn_model_pkg.sv b/model/attn_model_pkg.sv
-index aedf7fb..34f5e86 100644
+index eceed29..8517ced 100644
 --- a/model/attn_model_pkg.sv
 +++ b/model/attn_model_pkg.sv
 @@ -11,6 +11,11 @@ package attn_model_pkg;
@@ -14,7 +14,7 @@ index aedf7fb..34f5e86 100644
    // ==========================================================================
    // Block summary and bounds
    // ==========================================================================
-@@ -100,17 +105,24 @@ package attn_model_pkg;
+@@ -100,24 +105,31 @@ package attn_model_pkg;
    // Threshold rule
    // ==========================================================================
  
@@ -41,18 +41,15 @@ index aedf7fb..34f5e86 100644
      lowered  = lower - int'(margin);
      if (takes_part && lowered > threshold) threshold = lowered;
      return survives;
-@@ -122,7 +134,9 @@ package attn_model_pkg;
-                                          input int length,
-                                          input logic [15:0] margin,
-                                          input bit skip_enable,
--                                         output int survivors [$]);
-+                                         output int survivors [$],
-+                                         input int newest = -1,
-+                                         input int second_newest = -1);
-     /* verilator no_inline_task */
-     int threshold;
-     int blocks;
-@@ -137,7 +151,8 @@ package attn_model_pkg;
+   endfunction
+ 
+   // Revision A skips by the threshold alone, so the newest blocks of the
+-  // query do not change its survivors.
++  // query change the survivors only in revision B.
+   function automatic void pass_survivors(ref logic signed [7:0] q [64],
+                                          ref logic signed [7:0] keys [1024][64],
+                                          ref bit valid [128],
+@@ -141,7 +153,8 @@ package attn_model_pkg;
        int lower;
        block_summary(keys, b, cmax, cmin);
        block_bounds(q, cmax, cmin, upper, lower);
@@ -62,40 +59,11 @@ index aedf7fb..34f5e86 100644
          survivors.push_back(b);
        end
      end
-@@ -284,7 +299,9 @@ package attn_model_pkg;
-                                    input logic [15:0] margin,
-                                    input bit skip_enable,
-                                    output logic [255:0] beats [4],
--                                   output int token_count);
-+                                   output int token_count,
-+                                   input int newest = -1,
-+                                   input int second_newest = -1);
-     /* verilator no_inline_task */
-     int         survivors [$];
-     int         maximum;
-@@ -292,7 +309,7 @@ package attn_model_pkg;
-     longint     accumulators [64];
-     logic [26:0] recip;
- 
--    pass_survivors(q, keys, valid, length, margin, skip_enable, survivors);
-+    pass_survivors(q, keys, valid, length, margin, skip_enable, survivors, newest, second_newest);
-     maximum     = 0;
-     sum         = 0;
-     token_count = 0;
 diff --git a/model/attn_scorer_model.sv b/model/attn_scorer_model.sv
-index c74ce2b..66fad68 100644
+index 1478f39..214a848 100644
 --- a/model/attn_scorer_model.sv
 +++ b/model/attn_scorer_model.sv
-@@ -70,6 +70,8 @@ module attn_scorer_model
-   int          steps;
-   logic [15:0] margin;
-   bit          skip_enable;
-+  int          newest;
-+  int          second_newest;
- 
-   // Scan, loop and queue
-   bit          scan_active;
-@@ -260,7 +262,7 @@ module attn_scorer_model
+@@ -262,7 +262,7 @@ module attn_scorer_model
          block      = LANES * stages[BOUND_STAGES - 1].step + i;
          takes_part = stages[BOUND_STAGES - 1].valid[i] && (block < blocks);
          if (threshold_step(takes_part, stages[BOUND_STAGES - 1].upper[i], stages[BOUND_STAGES - 1].lower[i],
@@ -104,12 +72,3 @@ index c74ce2b..66fad68 100644
            pushes.push_back(block);
          end
        end
-@@ -384,6 +386,8 @@ module attn_scorer_model
-       if (in_qry_last) begin
-         length        = int'(in_qry_data[26:16]);
-         blocks        = block_count(length);
-+        newest        = int'(in_qry_data[33:27]);
-+        second_newest = int'(in_qry_data[40:34]);
-         steps         = (LANES == 2) ? (blocks + 1) / 2 : blocks;
-         margin        = in_cfg_margin;
-         skip_enable   = in_cfg_skip_enable;

@@ -1,8 +1,8 @@
 diff --git a/tb/attn_scorer_tb.sv b/tb/attn_scorer_tb.sv
-index 652d0c4..e8a9518 100644
+index c53bbe6..455e95d 100644
 --- a/tb/attn_scorer_tb.sv
 +++ b/tb/attn_scorer_tb.sv
-@@ -166,6 +166,7 @@ module attn_scorer_tb;
+@@ -177,6 +177,7 @@ module attn_scorer_tb;
    int  expected_blocks [$];
    int  expected_tokens [$];
    int  issued_tokens [$];
@@ -10,15 +10,13 @@ index 652d0c4..e8a9518 100644
    int  first_flags [$];
    bit  bank_hold [4];
    bit  bank_seen_busy [4];
-@@ -179,6 +180,20 @@ module attn_scorer_tb;
+@@ -190,6 +191,18 @@ module attn_scorer_tb;
    int         spread_max;
    bit         config_noise;
  
-+  // Newest blocks of the next query, drawn at random while negative
++  // Newest blocks that a test gives the next query, drawn while negative
 +  int newest_next;
 +  int second_next;
-+  int pass_newest;
-+  int pass_second;
 +  int beat4_cycle;
 +  int plain_blocks [$];
 +  bit keep_changed;
@@ -31,7 +29,7 @@ index 652d0c4..e8a9518 100644
    int    cycle;
    int    mismatches;
    int    passes;
-@@ -373,6 +388,7 @@ module attn_scorer_tb;
+@@ -384,6 +397,7 @@ module attn_scorer_tb;
      end
      if (iss_valid === 1'b1) begin
        issued_tokens.push_back(int'(iss_token));
@@ -39,7 +37,7 @@ index 652d0c4..e8a9518 100644
        first_flags.push_back(int'(iss_first));
      end
      if (iss_end === 1'b1) begin
-@@ -397,6 +413,10 @@ module attn_scorer_tb;
+@@ -408,6 +422,10 @@ module attn_scorer_tb;
      sum_valid = 1'b0;
      sum_last  = 1'b0;
      blk_valid = 1'b0;
@@ -50,63 +48,31 @@ index 652d0c4..e8a9518 100644
      if (rst_n) begin
        release_pending();
        drive_summary();
-@@ -429,13 +449,47 @@ module attn_scorer_tb;
-     end
-   endtask
- 
-+  // Newest blocks of a pass, as software sets them for a window that has not
-+  // wrapped, or at random inside and outside the window
-+  task automatic pick_newest(int length);
-+    int blocks;
-+    blocks      = block_count(length);
-+    pass_newest = newest_next;
-+    pass_second = second_next;
-+    if (newest_next < 0) begin
-+      case (random_range(0, 3))
-+        0: begin
-+          pass_newest = (blocks + 127) % 128;
-+          pass_second = (blocks + 126) % 128;
-+        end
-+        1: begin
-+          pass_newest = random_range(0, blocks - 1);
-+          pass_second = random_range(0, blocks - 1);
-+        end
-+        2: begin
-+          pass_newest = random_range(0, 127);
-+          pass_second = random_range(0, 127);
-+        end
-+        default: begin
-+          pass_newest = random_range(blocks - 1, 127);
-+          pass_second = random_range(blocks - 1, 127);
-+        end
-+      endcase
-+    end
-+  endtask
-+
-   // Drives the five query beats from this cycle on. With wait_first the
-   // pass starts only when no summary is pending, as the top does.
-   task automatic launch_pass(int length, logic [15:0] margin, bit skip, bit wait_first);
+@@ -481,8 +499,20 @@ module attn_scorer_tb;
      int blocks;
      if (wait_first) wait_settled();
      traffic_pause = 1;
--    pass_survivors(query, keys, reference_valid, length, margin, skip, expected_blocks);
-+    pick_newest(length);
-+    pass_survivors(query, keys, reference_valid, length, margin, skip, expected_blocks, pass_newest, pass_second);
+-    newest_pair(length);
++    if (newest_next >= 0) begin
++      blocks             = block_count(length);
++      pass_newest        = newest_next;
++      pass_second_newest = second_next;
++      newest_inside     += int'(pass_newest < blocks) + int'(pass_second_newest < blocks);
++      newest_outside    += int'(pass_newest >= blocks) + int'(pass_second_newest >= blocks);
++    end else begin
++      newest_pair(length);
++    end
+     pass_survivors(query, keys, reference_valid, length, pass_newest, pass_second_newest, margin, skip, expected_blocks);
 +    revision = REVISION_A;
-+    pass_survivors(query, keys, reference_valid, length, margin, skip, plain_blocks);
++    pass_survivors(query, keys, reference_valid, length, pass_newest, pass_second_newest, margin, skip, plain_blocks);
 +    revision = REVISION_B;
 +    keep_changed = plain_blocks != expected_blocks;
      expected_tokens.delete();
      /* verilator unroll_disable */
      foreach (expected_blocks[i]) begin
-@@ -462,9 +516,14 @@ module attn_scorer_tb;
-       if (beat == 4) begin
-         qry_data[15:0]    = 16'(random_word());
-         qry_data[26:16]   = 11'(length);
--        qry_data[127:27]  = {4{random_word()}};
-+        qry_data[33:27]   = 7'(pass_newest);
-+        qry_data[40:34]   = 7'(pass_second);
-+        qry_data[127:41]  = 87'({random_word(), random_word(), random_word()});
+@@ -513,7 +543,10 @@ module attn_scorer_tb;
+         qry_data[33:27]   = 7'(pass_newest);
+         qry_data[40:34]   = 7'(pass_second_newest);
        end
 +      bus_beat[beat] = qry_data;
      end
@@ -115,7 +81,7 @@ index 652d0c4..e8a9518 100644
      blocks = block_count(length);
      /* verilator unroll_disable */
      for (int k = 0; k < BANKS; k++) begin
-@@ -472,6 +531,7 @@ module attn_scorer_tb;
+@@ -521,6 +554,7 @@ module attn_scorer_tb;
        bank_seen_busy[k] = 0;
      end
      issued_tokens.delete();
@@ -123,7 +89,7 @@ index 652d0c4..e8a9518 100644
      first_flags.delete();
      pass_length   = length;
      pass_running  = 1;
-@@ -512,6 +572,7 @@ module attn_scorer_tb;
+@@ -565,6 +599,7 @@ module attn_scorer_tb;
                           passes, model.pass_survivor_list, expected_blocks));
      end
      tokens_checked += issued_tokens.size();
@@ -131,16 +97,16 @@ index 652d0c4..e8a9518 100644
      passes++;
    endtask
  
-@@ -958,6 +1019,8 @@ module attn_scorer_tb;
+@@ -1011,6 +1046,8 @@ module attn_scorer_tb;
      if (chance(20)) length += random_range(0, 64);
      if (length > TOKENS) length = TOKENS;
      config_noise = 1;
-+    newest_next  = (target + random_range(1, 127)) % 128;
-+    second_next  = (target + random_range(1, 127)) % 128;
++    newest_next  = (target + 1 + int'(next_word(newest_state) % 127)) % 128;
++    second_next  = (target + 1 + int'(next_word(newest_state) % 127)) % 128;
      /* verilator unroll_disable */
      foreach (margins[i]) begin
        launch_pass(length, 16'(margins[i]), 1'b1, 1);
-@@ -967,6 +1030,8 @@ module attn_scorer_tb;
+@@ -1020,6 +1057,8 @@ module attn_scorer_tb;
        edge_passes++;
      end
      config_noise = 0;
@@ -149,7 +115,7 @@ index 652d0c4..e8a9518 100644
  
      // Bits that decided the edge, the edge block only when its lower bound
      // is the only largest one
-@@ -1001,6 +1066,288 @@ module attn_scorer_tb;
+@@ -1054,6 +1093,288 @@ module attn_scorer_tb;
      if (bits != 2048) bench_fail($sformatf("only %0d of 2048 code bit values decided an edge", bits));
    endtask
  
@@ -438,7 +404,7 @@ index 652d0c4..e8a9518 100644
    // ==========================================================================
    // Main
    // ==========================================================================
-@@ -1035,6 +1382,11 @@ module attn_scorer_tb;
+@@ -1092,6 +1413,11 @@ module attn_scorer_tb;
      hot_percent       = 0;
      spread_max        = 16;
      config_noise      = 0;
@@ -450,7 +416,7 @@ index 652d0c4..e8a9518 100644
      scan_en           = 1'b0;
      scan_in           = '0;
      qry_valid         = 1'b0;
-@@ -1063,6 +1415,7 @@ module attn_scorer_tb;
+@@ -1120,6 +1446,7 @@ module attn_scorer_tb;
        "cancel":  test_cancel();
        "reset":   test_reset(12);
        "edge":    test_edge(200);
@@ -458,10 +424,10 @@ index 652d0c4..e8a9518 100644
        default:   bench_fail($sformatf("unknown test %s", test_name));
      endcase
      wait_settled();
-@@ -1074,6 +1427,7 @@ module attn_scorer_tb;
-              model.credit_stalls, model.write_waits, model.cancels_first_beat, model.cancels_filling,
+@@ -1132,6 +1459,7 @@ module attn_scorer_tb;
               model.cancels_complete, model.cancels_writing);
      $display("attn_scorer_tb: %0d resets during a pass, %0d during a summary transfer", resets_in_pass, resets_in_transfer);
+     $display("attn_scorer_tb: newest block numbers, %0d inside the window, %0d outside", newest_inside, newest_outside);
 +    $display("attn_scorer_tb: revision B, %0d passes changed by the keep rule", keep_passes);
      if (mismatches != 0 || model.protocol_errors != 0) begin
        bench_fail($sformatf("%0d mismatches, %0d model errors", mismatches, model.protocol_errors));
