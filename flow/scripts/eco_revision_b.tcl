@@ -287,6 +287,32 @@ proc resolve {path name} {
   return $net
 }
 
+# Module of the database that holds the cells of an instance path
+# The database keeps the netlist's hierarchy, and timing finds a cell by
+# its path through the module instances. A cell that sits in no module of
+# its path gets no parasitics from the extracted file (STA-1648).
+proc module_instance {path} {
+  global block module_names
+  set parent [$block getTopModule]
+  set prefix ""
+  foreach name [split $path "/"] {
+    set prefix [expr {$prefix eq "" ? $name : "$prefix/$name"}]
+    set child "NULL"
+    foreach instance [$parent getChildren] {
+      if {[$instance getName] eq [escaped $name]} {
+        set child $instance
+      }
+    }
+    if {$child eq "NULL"} {
+      set master [odb::dbModule_create $block [string range [dict get $module_names $prefix] 1 end]]
+      set child [odb::dbModInst_create $parent $master [escaped $name]]
+      puts "eco: module instance $prefix added"
+    }
+    set parent [$child getMaster]
+  }
+  return $parent
+}
+
 # One cell of the cone into the database, or the database's own copy
 proc copy_cell {path cell master connections output} {
   global block resolved patch_cells new_flops shared_inverters
@@ -322,6 +348,9 @@ proc copy_cell {path cell master connections output} {
   set inst [odb::dbInst_create $block [$db findMaster $master] $name]
   if {$inst eq "NULL"} {
     error "eco: cannot create $name ($master)"
+  }
+  if {$path ne ""} {
+    [module_instance $path] addInst $inst
   }
   lappend patch_cells $inst
   set result "NULL"
@@ -471,7 +500,8 @@ foreach inst $patch_cells {
   }
   if {$best eq "NULL"} continue
 
-  # The spare and its tie net are dont_touch, and are released while rewired
+  # The spare and its tie net are dont_touch. The spare is released for
+  # good, since repair stops on a net that feeds a dont_touch pin (RSZ-3006).
   $best setDoNotTouch 0
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -487,7 +517,6 @@ foreach inst $patch_cells {
     $iterm disconnect
     $spare_pin connect $net
   }
-  $best setDoNotTouch 1
   puts "eco: [$inst getName] ([[$inst getMaster] getName]) on spare [$best getName]"
   set patch_cells [lsearch -all -inline -not -exact $patch_cells $inst]
   odb::dbInst_destroy $inst
