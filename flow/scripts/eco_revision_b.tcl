@@ -632,12 +632,21 @@ dict for {name net} $touched_nets {
   }
 }
 global_route -end_incremental -congestion_report_file $build/reports/eco_revision_b_congestion.rpt
-detailed_route -output_drc $build/reports/eco_revision_b_drc.rpt -drc_report_iter_step 5 -verbose 1
-set violations [drt::detailed_route_num_drvs]
+write_db $build/6_eco_placed.odb
 
-# The routed database is extracted in a session of its own, as the eco
-# stage does, and handed to that stage as its input.
-write_db $build/6_eco.odb
+# Detailed route in a session of its own, as the eco stage routes, then
+# extraction in another. The routed and extracted database is the eco
+# stage's input.
+set clear_file $build/6_eco_clear.txt
+close [open $clear_file w]
+set route_log $build/logs/eco_revision_b_route.log
+set ::env(ECO_ROUTE_INPUT)  $build/6_eco_placed.odb
+set ::env(ECO_ROUTE_CLEAR)  $clear_file
+set ::env(ECO_ROUTE_REPORT) $build/reports/eco_revision_b_drc.rpt
+catch {exec openroad -no_init -exit -threads $::env(THREADS) flow/scripts/eco_route.tcl >& $route_log}
+if {![regexp {eco route: ([0-9]+) router violations} [read_text $route_log] -> violations]} {
+  error "eco: detailed route failed, see $route_log"
+}
 exec openroad -no_init -exit -threads $::env(THREADS) flow/scripts/extract.tcl >@ stdout 2>@ stderr
 file rename -force $build/6_eco.odb $build/6_route.odb
 file rename -force $build/6_eco.spef $build/6_route.spef
