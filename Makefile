@@ -124,6 +124,7 @@ include flow/make/equiv.mk
 include flow/make/latency.mk
 include flow/make/scan.mk
 include flow/make/timing.mk
+include flow/make/revision_b.mk
 
 # ============================================================================
 # Checks
