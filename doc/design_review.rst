@@ -57,9 +57,9 @@ DR-8   none      Insertion delay at the top's output registers  None. Port budge
                                                                 counts.                                        32.2 ps of the mean at SS
 DR-9   medium    A 236 um scorer cannot hold its logic at 48%.  The scorer outline is derived from its         Synthesis area, placed utilization 46.4%
                                                                 synthesized area, 341 x 72 um.
-DR-10  high      A 7 um band under the inner macros cannot hold A 21 um loop column between the inner macros,  Scorer placement, run 35: the column
-                 the loop, queue, issue stage and the late      with the wide port registers at the foot of    37.2% utilized, 58.9% of the loop's
-                 change.                                        regions A and B.                               cell area in it, 99.9% in its guide
+DR-10  high      A 7 um band under the inner macros cannot hold A 21 um loop column between the inner macros,  Scorer placement, run 48: the column
+                 the loop, queue, issue stage and the late      with the wide port registers at the foot of    41.7% utilized, 64.6% of the loop's
+                 change.                                        regions A and B.                               cell area in it, 100% in its guide
                                                                                                                (the column and the foot band below)
 DR-11  high      A 15 um north band cannot hold the slice       Logic regions between facing macros, now 20 um Placed utilization by region, global
                  datapath.                                      wide, and a 16 um north band.                  route overflow 0

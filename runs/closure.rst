@@ -148,3 +148,59 @@ them to the scorer on beat 4. ``make latency`` builds the top bench with a
 check of the scorer's ``qry_data`` on every beat 4, which counted 25 checks
 in the workload run and 40 in the random run. With the sender's bits 40:27
 dropped, the first pass failed it.
+
+8 Clock and input figures by corner
+===================================
+
+``make corner-figures`` on the final layouts of runs 47, 48 and 50 gave the
+figures below, one corner a session, in functional mode. Register spread
+is the range of the registers' clock arrivals, and port spread the largest
+distance of a port register from their mean, against 53.6 ps.
+
+============ ====== ============ ============== =========== ================
+Level        Corner Clock slew   Register       Port spread Partition input
+                                 spread                     slew, worst
+============ ====== ============ ============== =========== ================
+attn_slice   SS     33.7 ps      66.0 ps        28.9 ps     --
+attn_slice   FF     28.1 ps      50.4 ps        24.9 ps     --
+attn_slice   TT     29.4 ps      55.6 ps        26.3 ps     --
+attn_scorer  SS     65.8 ps      75.2 ps        37.1 ps     --
+attn_scorer  FF     54.3 ps      48.5 ps        25.0 ps     --
+attn_scorer  TT     57.8 ps      56.3 ps        28.3 ps     --
+bermejo_attn SS     38.2 ps      87.2 ps        43.8 ps     237.5 ps
+bermejo_attn FF     27.4 ps      54.8 ps        31.1 ps     231.9 ps
+bermejo_attn TT     30.7 ps      65.9 ps        35.4 ps     233.7 ps
+============ ====== ============ ============== =========== ================
+
+The scorer's worst clock slew lies at ``u_read/code_max[175]``, 57.8 ps at
+TT against the sign-off limit of 60 ps. No partition input of the top is
+over its 250 ps budget at any corner. Run 49, the same top without the
+late port register trim, ended with 47.6 ps of port spread at SS, and run
+50 with 43.8 ps.
+
+9 Runs
+======
+
+The figures of each run at the end of its eco stage are listed below,
+extracted, at SS for setup and at FF for hold.
+
+====== ============ ============ ============ ============ ==================
+Run    Level        Setup, SS    Hold, FF     Hold cells   Router violations
+                                              (final)
+====== ============ ============ ============ ============ ==================
+46     attn_slice   +3.0 ps      +6.1 ps      --           0
+47     attn_slice   +3.0 ps      +6.1 ps      2,796        0
+48     attn_scorer  +3.3 ps      +6.1 ps      4,121        0
+49     bermejo_attn +36.5 ps     +1.2 ps      --           0
+50     bermejo_attn +40.7 ps     +2.4 ps      2,218        0
+====== ============ ============ ============ ============ ==================
+
+Run 46 was the slice alone in a first clone, with the budget and the tree
+without root rules, and run 47 repeated it with the final scripts and the
+same figures. Before run 49 a placement of the top on the partitions'
+placement views showed the budget met on the placement estimate. Its tree
+stage is of no use, since a placement view holds no partition tree and read
+5.3 ns of clock skew, and it was stopped there. Run 49's tree stage put two
+gated result subtrees 47.9 and 53.0 ps after the mean, which led to the
+trim of run 50. Flat timing passed on both top runs, with hold at FF of
++0.4 ps on run 49 and +2.0 ps on run 50.
