@@ -13,30 +13,30 @@ attn_scorer,timed_endpoints,24294
 attn_scorer,wire_length_um,515608
 attn_slice,bench_pass_interval_cycles,166.9
 attn_slice,bench_slice_feed_pct,100
-attn_slice,cell_area_um2,4886.49
+attn_slice,cell_area_um2,4882.24
 attn_slice,core_area_um2,19630.5
 attn_slice,die_area_um2,19688.2
 attn_slice,excepted_endpoints,0
 attn_slice,exceptions,2
-attn_slice,hold_slack_ns,0.006133
+attn_slice,hold_slack_ns,0.006106
 attn_slice,period_ns,1.071
-attn_slice,power_mw,77.3235
-attn_slice,setup_slack_ns,0.00661
+attn_slice,power_mw,77.3249
+attn_slice,setup_slack_ns,0.002957
 attn_slice,synth_cells,37421
 attn_slice,timed_endpoints,11482
-attn_slice,wire_length_um,254501
+attn_slice,wire_length_um,253729
 bermejo_attn,bench_pass_interval_cycles,166.9
 bermejo_attn,bench_slice_feed_pct,100
-bermejo_attn,cell_area_um2,3698.99
-bermejo_attn,core_area_um2,126446
-bermejo_attn,die_area_um2,126681
+bermejo_attn,cell_area_um2,3559.28
+bermejo_attn,core_area_um2,123626
+bermejo_attn,die_area_um2,123861
 bermejo_attn,excepted_endpoints,96
 bermejo_attn,exceptions,26
-bermejo_attn,hold_slack_ns,0.004519
+bermejo_attn,hold_slack_ns,0.001998
 bermejo_attn,max_delays_ns,1.071
 bermejo_attn,period_ns,1.071
-bermejo_attn,power_mw,363.892
-bermejo_attn,setup_slack_ns,0.014475
-bermejo_attn,synth_cells,16790
-bermejo_attn,timed_endpoints,20008
-bermejo_attn,wire_length_um,386469
+bermejo_attn,power_mw,363.736
+bermejo_attn,setup_slack_ns,0.040728
+bermejo_attn,synth_cells,16892
+bermejo_attn,timed_endpoints,20064
+bermejo_attn,wire_length_um,403439

@@ -308,3 +308,38 @@ caught 29 of 30 draws and 19 of 20 control draws. Draw 5 survives among
 the first and draw 100 among the second (README, section 4).
 Flat timing (``make flat-timing``) on run 43 read setup 14.9 ps short and
 hold 6.8 ps short at SS, and hold +3.3 ps at FF.
+
+11 Runs 47, 48 and 50
+=====================
+
+The slice's run 47 and the scorer's run 48 were judged by the full command
+on copies of their layouts in the project's folder. The first full run of
+the slice failed ``sdc`` alone, since the partitions' constraints then gave
+the data inputs an input transition and no driving cell. With the sign-off
+branch of commit ``faa1e78`` the slice passed, and the scorer passed with
+its new figures recorded (``--record``). The top's run 50 was judged on the
+views of runs 47 and 48 with ``--record``. The figures are listed below.
+
+================== ================ ================ ================
+Figure             Slice, run 47    Scorer, run 48   Top, run 50
+================== ================ ================ ================
+Setup slack, SS    +2.96 ps         +3.29 ps         +40.7 ps
+Hold slack, FF     +6.11 ps         +4.53 ps         +2.00 ps
+Hold slack, SS     +12.6 ps         +24.5 ps         +7.72 ps
+Static IR drop     0.26%            0.31%            0.31%
+Power (workload)   77.3 mW          46.2 mW          363.7 mW
+Clock slew, TT     29.4 ps          57.8 ps          30.7 ps
+Clock skew         66.0 ps          75.2 ps          87.2 ps
+Port skew, SS      28.9 ps          37.1 ps          43.8 ps
+Cell area          4,882 um2        8,544 um2        3,559 um2
+DRC, LVS           pass             pass             pass
+================== ================ ================ ================
+
+The slice's mutant run caught 86.7% of its draws and 80% of its control
+draws through the top bench, and the scorer's every draw. The top's mutant run
+caught 29 of 30 draws and 19 of 20 control draws. Draw 5 survives among
+the first and draw 100 among the second, as in run 43 (README, section 4).
+The top's first full run failed ``levels`` alone, since the scorer's own
+run had emptied its folder to start again when the top's began. Run once
+more with both partitions' runs in place, the top gave SIGNOFF PASS with 29
+checks passed and its figures recorded.

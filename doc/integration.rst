@@ -1,0 +1,137 @@
+.. ===========================================================================
+.. integration.rst
+.. Placing and connecting Bermejo-ATTN in a chip
+.. ===========================================================================
+
+==================================
+Bermejo-ATTN integration datasheet
+==================================
+
+1 Block
+=======
+
+Bermejo-ATTN is one hard block, ``bermejo_attn``, with its two partitions
+``attn_slice`` (four instances) and ``attn_scorer`` inside its layout. Its
+outline and layers are given below. Figures come from revision A, runs 47,
+48 and 50 (README, section 1).
+
+==================== ==================================================
+Item                 Value
+==================== ==================================================
+Outline              435.24 x 284.58 um, origin at the lower left corner
+Routing layers       M1 to M7, M8 and M9 free for the chip
+Power pins           VDD and VSS straps on M7, in pairs every 5.4 um
+Clock ports          ``core_clk`` and ``ring_clk``, west edge
+Signal pins          query, ring, resets and scan on the west edge (M4),
+                     refill on the north edge (M5, x 343.0 to 434.5 um),
+                     result on the east edge (M4, y 184.4 to 284.0 um)
+==================== ==================================================
+
+The ports and the links' protocols are those of the interface datasheet,
+section 2.
+
+2 Clocks and resets
+===================
+
+``core_clk`` runs at 1.071 ns (933 MHz) and ``ring_clk`` at 10 ns. The two
+are asynchronous, and the block crosses between them by a handshake of its
+own (the specification, section 3.3). The block builds its own trees. Its
+mean clock arrival at the core registers, counted from the ``core_clk``
+port, is given below for run 50.
+
+====== ========================= =============================
+Corner Mean insertion delay      Spread of the port registers
+====== ========================= =============================
+SS     796.1 ps                  43.8 ps
+TT     599.5 ps                  35.4 ps
+FF     489.6 ps                  31.1 ps
+====== ========================= =============================
+
+A chip that balances the block against its own registers takes the mean
+insertion delay as the block's clock latency. Both resets, ``core_rst_n``
+and ``ring_rst_n``, are active low, assert at once and release through a
+synchronizer in their own domain. Their minimum lengths are 2 cycles of
+their clock (the specification, section 3.2).
+
+3 Port budgets
+==============
+
+Every port is registered next to its pin. The time left outside the block
+is counted from the mean clock arrival at the block's registers, so the
+insertion delay cancels and only the spread counts. The budgets that the
+block's constraints give the outside are listed below. The minimum delay
+is 0 on every port.
+
+================================= ========= =================================
+Ports                             Outside   Counted against
+================================= ========= =================================
+``query_*``                       430 ps    ``core_clk``
+``refill_*``                      535 ps    ``core_clk``
+``result_*``                      480 ps    ``core_clk``
+``scan_en``, scan chains 0 to 7   321 ps    ``core_clk``, 30% of the period
+``ring_*``, scan chain 8          5,000 ps  ``ring_clk``
+``core_rst_n``, ``ring_rst_n``    1,071 ps  a bound on the wire, no relation
+================================= ========= =================================
+
+The block was closed with the kit's BUFx2 driving each input and 10 fF on
+each output. Inside the block, each partition input has a transition
+budget of 250 ps, which the top meets (237.5 ps at worst at SS).
+
+4 Power
+=======
+
+The block has one supply, VDD and VSS at the kit's 0.7 V. It was analysed
+as fed where a chip M8 mesh crosses its M7 straps, with one VDD and one VSS
+stripe every 21.6 um, VSS 10.8 um above VDD and the first VDD stripe 5.4 um
+above the core's lower edge. The chip's static drop limit of 2% is split
+as 1.2% inside a partition and 0.8% in the top. The figures are listed
+below.
+
+========================== ======================================
+Figure                     Value
+========================== ======================================
+Power, workload, TT        363.7 mW, partitions included
+Static drop, top           0.31%
+Static drop, partitions    slice 0.26%, scorer 0.31%
+========================== ======================================
+
+A sparser mesh than the one assumed gives more drop than these figures.
+
+5 Views
+=======
+
+``make handoff LEVEL=<level>`` copies a level's views into
+``build/<level>/handoff``. The files are listed below.
+
+============= ========================================================
+Level         Files
+============= ========================================================
+bermejo_attn  GDS, netlist, SPEF and the constraints of both modes
+attn_slice    GDS, netlist, SPEF, constraints, LEF and Liberty at SS,
+attn_scorer   FF and TT
+============= ========================================================
+
+The top has no LEF or Liberty view of its own yet, so a chip reads its
+netlist and SPEF flat with the partitions' netlists and SPEF, as the
+project's flat timing does.
+
+6 Scan
+======
+
+Nine chains run from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 7 run on
+``core_clk`` through the top, the scorer and the slices, and chain 8 holds
+the registers on ``ring_clk``. Shift mode has ``scan_en`` high and both
+clocks at 10 ns. The kit's scan flop has only an inverted output, so the
+chains invert from flop to flop.
+
+7 Revisions and estimates
+=========================
+
+Revision A is the frozen design, built and signed off. Revision B adds the
+keep rule to the scorer by an ECO on revision A's routed database. Its RTL
+patch, model switch, bench tests and ECO script are in ``eco/`` and the
+revision B make rules, and it is not yet signed off.
+
+The SRAM macros have a typical view only. Their timing carries twice the
+derate (10%), and their power is what their Liberty and the sign-off
+configuration state, so the power and drop figures are estimates.
