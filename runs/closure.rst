@@ -41,9 +41,11 @@ SS, run 43    912.6 ps       982 of 1,666   ``u_slice3/qry_data[7]``
 FF, run 43    823.4 ps       625 of 1,666   ``u_slice3/qry_data[7]``
 ============= ============== ============== ==============================
 
-At the top's placement with the new views, repair inserted 1,899, 750 and
-798 buffers in its three passes, and no data input of a partition was over
-250 ps on the placement estimate.
+A placement of the top on the partitions' placement views, with the budget
+in them, inserted 1,899, 750 and 798 buffers in its three repair passes,
+and no data input of a partition was over 250 ps on the placement
+estimate. On run 50's final layout the worst partition input reads
+237.5 ps at SS (section 8).
 
 3 Flat timing reference
 =======================
@@ -136,7 +138,10 @@ subtrees. On run 43's tree database with its hold buffers removed, one
 repair pass took 6,984 buffers as the flow stood, 3,194 with the chains
 grouped by clock net, and 1,682 delay cells with the chains grouped, the
 delay cells freed and the scan enable held. The top's scan chains now stand
-grouped by clock net, and its hold repair frees the delay cells. The port
+grouped by clock net, and its hold repair frees the delay cells. Run 50's
+tree stage made 2,142 hold cells, and its final layout holds 2,218,
+against 6,884 and 7,434 in run 43. The scan enable is still freed during
+repair. The port
 input class rests on the specification's 5% OCV, 10 ps hold uncertainty
 and zero minimum port delays, which stay as they are.
 
