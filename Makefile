@@ -193,26 +193,31 @@ test: bench mutants xcheck latency latency-fault
 # ============================================================================
 
 # Every level to GDS, the partitions side by side, then the sign-off command
-# on each level and the project's own checks. Every step runs even after a
+# on each level and the project's own checks. The partitions' sign-off runs
+# go while the top builds, and the top's run starts only after both, since
+# its levels check reads their reports. Every step runs even after a
 # failure, so that one run lists every miss, and the target fails at the end.
 own_checks = scan-shift scan-shift-fault xcheck xcheck-netlist flat-timing flat-timing-fault \
              check-final corner-figures corner-figures-fault latency latency-fault \
              softmax-equiv softmax-equiv-fault
 
 signoff:
-	mkdir -p build; status=0; \
+	mkdir -p build; status=0; start=$$(date +%s); \
 	for level in $(PARTITIONS); do \
 	  $(MAKE) handoff LEVEL=$$level > build/signoff_$$level.log 2>&1 & \
 	done; \
 	for level in $(PARTITIONS); do wait -n || status=1; done; \
-	$(MAKE) handoff LEVEL=bermejo_attn > build/signoff_bermejo_attn.log 2>&1 || status=1; \
-	$(MAKE) power-sources || status=1; \
-	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(JOBS) --out build/signoff/$$level.full || status=1; \
+	$(MAKE) handoff LEVEL=bermejo_attn > build/signoff_bermejo_attn.log 2>&1 & top=$$!; \
+	for level in $(PARTITIONS); do \
+	  signoff run signoff/$$level.toml -j $(JOBS) --record --out build/signoff/$$level.full || status=1; \
 	done; \
+	wait $$top || status=1; \
+	$(MAKE) power-sources || status=1; \
+	signoff run signoff/bermejo_attn.toml -j $(JOBS) --record --out build/signoff/bermejo_attn.full || status=1; \
 	for check in $(own_checks); do \
 	  $(MAKE) $$check || { echo "SIGNOFF SCRIPT FAIL: $$check"; status=1; }; \
 	done; \
+	echo "make signoff wall time $$(( $$(date +%s) - start )) s"; \
 	exit $$status
 
 # Feed points of the top grid under a chip M8 mesh, written into the
