@@ -184,7 +184,7 @@ xcheck:
 	grep -q "^XCHECK FAIL" build/xcheck/fault.log
 	@echo "four-state check fails without the core reset, as it must"
 
-test: bench mutants xcheck latency latency-fault
+test: bench mutants xcheck latency latency-fault revision-b-test
 	$(MAKE) check-placed check-faults LEVEL=$(MAIN_PARTITION)
 	for level in $(LEVELS); do $(MAKE) early LEVEL=$$level; done
 
@@ -192,14 +192,18 @@ test: bench mutants xcheck latency latency-fault
 # Sign-off
 # ============================================================================
 
-# Every level to GDS, the partitions side by side, then the sign-off command
-# on each level and the project's own checks. The partitions' sign-off runs
-# go while the top builds, and the top's run starts only after both, since
-# its levels check reads their reports. Every step runs even after a
-# failure, so that one run lists every miss, and the target fails at the end.
+# Both revisions of every level to GDS, the sign-off command on each and
+# the project's own checks. The partitions build side by side. Their
+# sign-off runs and the revision B ECO go while the top builds, and each
+# top's run starts only after its partitions' runs, since its levels check
+# reads their reports. Every step runs even after a failure, so that one
+# run lists every miss, and the target fails at the end.
 own_checks = scan-shift scan-shift-fault xcheck xcheck-netlist flat-timing flat-timing-fault \
              check-final corner-figures corner-figures-fault latency latency-fault \
              softmax-equiv softmax-equiv-fault
+revision_b_checks = revision-b-count-fault revision-b-flat-timing revision-b-handoff
+
+signoff_run = signoff run signoff/$(1).toml -j $(JOBS) --record --out build/signoff/$(1).full
 
 signoff:
 	mkdir -p build; status=0; start=$$(date +%s); \
@@ -208,13 +212,15 @@ signoff:
 	done; \
 	for level in $(PARTITIONS); do wait -n || status=1; done; \
 	$(MAKE) handoff LEVEL=bermejo_attn > build/signoff_bermejo_attn.log 2>&1 & top=$$!; \
-	for level in $(PARTITIONS); do \
-	  signoff run signoff/$$level.toml -j $(JOBS) --record --out build/signoff/$$level.full || status=1; \
-	done; \
+	for level in $(PARTITIONS); do $(call signoff_run,$$level) || status=1; done; \
+	$(MAKE) revision-b-scorer revision-b-bench-sources > build/signoff_revision_b.log 2>&1 || status=1; \
+	$(call signoff_run,attn_scorer_revision_b) || status=1; \
 	wait $$top || status=1; \
 	$(MAKE) power-sources || status=1; \
-	signoff run signoff/bermejo_attn.toml -j $(JOBS) --record --out build/signoff/bermejo_attn.full || status=1; \
-	for check in $(own_checks); do \
+	$(call signoff_run,bermejo_attn) || status=1; \
+	$(MAKE) revision-b-top >> build/signoff_revision_b.log 2>&1 || status=1; \
+	$(call signoff_run,bermejo_attn_revision_b) || status=1; \
+	for check in $(own_checks) $(revision_b_checks); do \
 	  $(MAKE) $$check || { echo "SIGNOFF SCRIPT FAIL: $$check"; status=1; }; \
 	done; \
 	echo "make signoff wall time $$(( $$(date +%s) - start )) s"; \

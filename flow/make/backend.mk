@@ -29,12 +29,23 @@ $(STAMPS)/eco.$(eco_key): $(STAMPS)/route.$(route_key)
 $(STAMPS)/finish.$(finish_key): $(STAMPS)/eco.$(eco_key)
 	$(call run_stage,finish)
 
-# Hand-off views of a level, copied from its final stage
-handoff_files = 6_final.gds 6_final.v 6_final.spef \
-                $(if $(filter $(LEVEL),$(PARTITIONS)),views/$(LEVEL).lef \
-                  $(foreach corner,slow fast typical,views/$(LEVEL)_$(corner).lib))
+# Timing and abstract views of the top, one corner a session, for the chip
+top_views_key := $(call hash,flow/scripts/top_views.tcl,$(finish_key))
 
-handoff: finish
+$(STAMPS)/views.$(top_views_key): $(STAMPS)/finish.$(finish_key)
+	mkdir -p $(BUILD)/logs
+	rm -f $(STAMPS)/views.*
+	for corner in SS FF TT; do \
+	  CORNER=$$corner VIEW_DIR=$(BUILD)/views openroad -exit -no_init flow/scripts/top_views.tcl \
+	    > $(BUILD)/logs/views_$$corner.log 2>&1; \
+	done
+	touch $@
+
+# Hand-off views of a level, copied from its final stage
+handoff_views = views/$(LEVEL).lef $(foreach corner,slow fast typical,views/$(LEVEL)_$(corner).lib)
+handoff_files = 6_final.gds 6_final.v 6_final.spef $(handoff_views)
+
+handoff: finish $(if $(filter $(LEVEL),$(PARTITIONS)),,$(STAMPS)/views.$(top_views_key))
 	mkdir -p $(BUILD)/handoff
 	cp $(addprefix $(BUILD)/,$(handoff_files)) $(wildcard constraints/$(LEVEL)_*.sdc) $(BUILD)/handoff/
 	ls -l $(BUILD)/handoff

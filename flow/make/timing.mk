@@ -16,9 +16,12 @@ FLAT_LEVEL  ?= bermejo_attn
 FLAT_JOBS   ?= 3
 LAYOUT_ROOT ?= build
 
-flat_dir      = build/timing/$(FLAT_LEVEL)
+# FLAT_TAG names the run of another revision's layouts
+FLAT_TAG    ?=
+
+flat_dir      = build/timing/$(FLAT_LEVEL)$(FLAT_TAG)
 flat_sessions = $(foreach mode,func shift,$(foreach corner,SS FF TT,$(mode)_$(corner)))
-flat_report   = build/reports/flat_timing$(if $(filter-out bermejo_attn,$(FLAT_LEVEL)),_$(FLAT_LEVEL)).rpt
+flat_report   = build/reports/flat_timing$(if $(filter-out bermejo_attn,$(FLAT_LEVEL)),_$(FLAT_LEVEL))$(FLAT_TAG).rpt
 
 # One session of a mode and corner, named MODE_CORNER
 flat-session-%:
