@@ -156,3 +156,30 @@ corner-figures-fault:
 	cat $(corner_dir)_fault/report.rpt
 	grep -q "^Verdict FAIL" $(corner_dir)_fault/report.rpt
 	@echo "corner figures fail where the partition inputs exceed their budget, as they must"
+
+# ============================================================================
+# Gap between the partitions' views and flat timing
+# ============================================================================
+
+.PHONY: view-gap
+
+# Hold at FF through every partition output, on the views and flat. The
+# report lists the gap for each pin whose worst path ends at the same
+# register in both sessions. It is a measurement for the top's early
+# derate on the partitions, and judges nothing.
+gap_dir = build/timing/view_gap
+
+view-gap:
+	rm -rf $(gap_dir)
+	mkdir -p $(gap_dir) $(dir $(flat_report))
+	SESSION=view CORNER=FF OUT_FILE=$(gap_dir)/view_FF.txt LAYOUT_ROOT=$(LAYOUT_ROOT) \
+	  $(STA) -no_init -exit flow/checks/view_gap.tcl > $(gap_dir)/view_FF.log 2>&1
+	SESSION=flat CORNER=FF OUT_FILE=$(gap_dir)/flat_FF.txt LAYOUT_ROOT=$(LAYOUT_ROOT) REPORT_DIR=$(gap_dir)/flat_FF \
+	  $(STA) -no_init -exit flow/checks/view_gap.tcl > $(gap_dir)/flat_FF.log 2>&1
+	awk 'FNR == NR { end[$$1] = $$2; view[$$1] = $$3; next } \
+	     ($$1 in end) && end[$$1] == $$2 { gap = view[$$1] - $$3; n++; sum += gap; \
+	       if (n == 1 || gap < low) low = gap; if (n == 1 || gap > high) high = gap; \
+	       printf "%-28s %-44s view %7.1f flat %7.1f gap %5.1f ps\n", $$1, $$2, view[$$1], $$3, gap } \
+	     END { printf "\n%d pins, gap %.1f to %.1f ps, mean %.1f ps\n", n, low, high, sum / n }' \
+	  $(gap_dir)/view_FF.txt $(gap_dir)/flat_FF.txt > build/reports/view_gap.rpt
+	tail -1 build/reports/view_gap.rpt
