@@ -201,7 +201,8 @@ test: bench mutants xcheck latency latency-fault revision-b-test
 own_checks = scan-shift scan-shift-fault xcheck xcheck-netlist flat-timing flat-timing-fault \
              check-final corner-figures corner-figures-fault latency latency-fault \
              softmax-equiv softmax-equiv-fault
-revision_b_checks = revision-b-count-fault revision-b-flat-timing revision-b-handoff
+revision_b_checks = revision-b-count-fault revision-b-loop-timing revision-b-loop-timing-fault \
+                    revision-b-flat-timing revision-b-handoff
 
 signoff_run = signoff run signoff/$(1).toml -j $(JOBS) --record --out build/signoff/$(1).full
 

@@ -5,7 +5,8 @@
 
 .PHONY: revision-b revision-b-rtl revision-b-bench-sources revision-b-synth revision-b-eco \
         revision-b-scorer revision-b-top revision-b-top-stage revision-b-count revision-b-count-fault \
-        revision-b-signoff revision-b-flat-timing revision-b-handoff revision-b-test
+        revision-b-signoff revision-b-flat-timing revision-b-handoff revision-b-test \
+        revision-b-loop-timing revision-b-loop-timing-fault
 
 # Revision B's folder mirrors build: its scorer is its own, its slice is
 # revision A's, and its top holds revision A's layout with its own stream.
@@ -135,6 +136,29 @@ revision-b-count-fault:
 	grep "^ECO COUNT" $(revision_b_build)/reports/eco_count_fault.rpt
 	grep -q "^ECO COUNT FAIL" $(revision_b_build)/reports/eco_count_fault.rpt
 
+# Worst loop path at SS of both revisions. A core period 300 ps short
+# must fail it.
+loop_timing = openroad -exit -no_init flow/checks/loop_timing.tcl
+
+revision-b-loop-timing:
+	mkdir -p $(revision_b_build)/reports
+	for folder in $(revision_b_frozen) $(revision_b_scorer); do \
+	  ODB=$$folder/6_final.odb SPEF=$$folder/6_final.spef REPORT=$$folder/reports/loop_timing.rpt \
+	    $(loop_timing) 2>&1 | grep "^LOOP TIMING" | sed "s|^|$$folder |"; \
+	done | tee $(revision_b_build)/reports/loop_timing.rpt
+	test "$$(grep -c 'LOOP TIMING PASS' $(revision_b_build)/reports/loop_timing.rpt)" = 2
+
+revision-b-loop-timing-fault:
+	mkdir -p $(revision_b_build)/reports
+	awk '$$1 == "set" && $$2 == "core_period" { $$3 -= 300 } { print }' \
+	  constraints/attn_scorer_func.sdc > $(revision_b_build)/short_period.sdc
+	! cmp -s constraints/attn_scorer_func.sdc $(revision_b_build)/short_period.sdc
+	SDC_FILE=$(revision_b_build)/short_period.sdc ODB=$(revision_b_scorer)/6_final.odb \
+	  SPEF=$(revision_b_scorer)/6_final.spef REPORT=$(revision_b_build)/reports/loop_timing_fault.rpt \
+	  $(loop_timing) > $(revision_b_build)/reports/loop_timing_fault.log 2>&1 || true
+	grep "^LOOP TIMING" $(revision_b_build)/reports/loop_timing_fault.log
+	grep -q "^LOOP TIMING FAIL" $(revision_b_build)/reports/loop_timing_fault.log
+
 # ============================================================================
 # Revision B top
 # ============================================================================
@@ -206,7 +230,7 @@ revision-b-test: revision-b-bench-sources
 # Every revision B step after revision A's layouts
 revision-b:
 	$(MAKE) revision-b-scorer
-	$(MAKE) revision-b-count-fault LEVEL=attn_scorer
+	$(MAKE) revision-b-count-fault revision-b-loop-timing revision-b-loop-timing-fault
 	$(MAKE) revision-b-top
 	$(MAKE) revision-b-signoff
 	$(MAKE) revision-b-flat-timing
