@@ -100,20 +100,28 @@ A sparser mesh than the one assumed gives more drop than these figures.
 5 Views
 =======
 
-``make handoff LEVEL=<level>`` copies a level's views into
-``build/<level>/handoff``. The files are listed below.
+``make handoff LEVEL=<level>`` copies a level's views of revision A into
+``build/<level>/handoff``, and ``make revision-b-handoff`` those of
+revision B into ``build/revision_b/<level>/handoff``. Every level has the
+files listed below.
 
 ============= ========================================================
 Level         Files
 ============= ========================================================
-bermejo_attn  GDS, netlist, SPEF and the constraints of both modes
-attn_slice    GDS, netlist, SPEF, constraints, LEF and Liberty at SS,
-attn_scorer   FF and TT
+bermejo_attn  GDS, netlist, SPEF, constraints of both modes, LEF and
+              Liberty at SS, FF and TT
+attn_slice    the same, revision A only, since revision B keeps the
+              slice
+attn_scorer   the same, for each revision
 ============= ========================================================
 
-The top has no LEF or Liberty view of its own yet, so a chip reads its
-netlist and SPEF flat with the partitions' netlists and SPEF, as the
-project's flat timing does.
+The top's Liberty views are timing models written from its routed
+layout on its partitions' views, one corner a session, and its LEF is an
+abstract with its pins and its routing as obstructions. The chip can time
+the block on them, or flat on the netlists and SPEF of the top and its
+partitions, as the project's flat timing does. Flat timing is the more
+exact of the two, since a timing model holds one arc per output pin for
+both setup and hold.
 
 6 Scan
 ======
