@@ -204,7 +204,10 @@ own_checks = scan-shift scan-shift-fault xcheck xcheck-netlist flat-timing flat-
 revision_b_checks = revision-b-count-fault revision-b-loop-timing revision-b-loop-timing-fault \
                     revision-b-flat-timing revision-b-handoff
 
-signoff_run = signoff run signoff/$(1).toml -j $(JOBS) --record --out build/signoff/$(1).full
+# RELEASE=1 applies the release bars, which compare the figures with
+# runs/signoff.csv instead of writing them.
+signoff_mode = $(if $(RELEASE),--release,--record)
+signoff_run  = signoff run signoff/$(1).toml -j $(JOBS) $(signoff_mode) --out build/signoff/$(1).full
 
 signoff:
 	mkdir -p build; status=0; start=$$(date +%s); \

@@ -12,8 +12,8 @@ Bermejo-ATTN integration datasheet
 
 Bermejo-ATTN is one hard block, ``bermejo_attn``, with its two partitions
 ``attn_slice`` (four instances) and ``attn_scorer`` inside its layout. Its
-outline and layers are given below. Figures come from revision A, runs 47,
-48 and 50 (README, section 1).
+outline and layers are given below. Figures come from revision A, runs 51
+to 53, whose layouts are those of runs 47, 48 and 50 (README, section 1).
 
 ==================== ==================================================
 Item                 Value
@@ -37,7 +37,8 @@ section 2.
 are asynchronous, and the block crosses between them by a handshake of its
 own (the specification, section 3.3). The block builds its own trees. Its
 mean clock arrival at the core registers, counted from the ``core_clk``
-port, is given below for run 50.
+port, is given below for run 53. Revision B keeps the top's layout and
+tree, so its figures are the same.
 
 ====== ========================= =============================
 Corner Mean insertion delay      Spread of the port registers
@@ -135,10 +136,24 @@ chains invert from flop to flop.
 7 Revisions and estimates
 =========================
 
-Revision A is the frozen design, built and signed off. Revision B adds the
-keep rule to the scorer by an ECO on revision A's routed database. Its RTL
-patch, model switch, bench tests and ECO script are in ``eco/`` and the
-revision B make rules, and it is not yet signed off.
+The block ships in two revisions with the same pins, outline, clocks,
+budgets and power pins. The differences are listed below.
+
+========== ==================================== ==============================
+Revision   Scorer                               Signed off
+========== ==================================== ==============================
+A          skips by the threshold alone         runs 51 to 53, netlist freeze
+                                                at commit ``b133115``
+B          keeps block 0 and the two newest     scorer run 54, top run 55
+           blocks N1 and N2 of query beat 4
+           (the specification, section 2.8)
+========== ==================================== ==============================
+
+Revision B is revision A's layout with an ECO of 66 added and 3 moved
+instances in the scorer. The slices and the top are unchanged, and the
+top's GDS holds the revision B scorer. Software that fills bits 40:27 of
+query beat 4 as the interface datasheet states gets the keep rule in
+revision B and no change in revision A.
 
 The SRAM macros have a typical view only. Their timing carries twice the
 derate (10%), and their power is what their Liberty and the sign-off

@@ -96,3 +96,33 @@ Each stage's key hashes the settings passed to the flow, and those hold
 the checkout's folder (``PROJECT_DIR`` and ``WORK_HOME``). A clone in
 another folder therefore runs every stage again, although its outputs
 are the same.
+
+6 Every level from commit b133115 (runs 51 to 53)
+=================================================
+
+Runs 51 (slice), 52 (scorer) and 53 (top) are the first ``make signoff``
+from a clean checkout, a clone of commit ``b133115`` in a folder of its
+own with an empty build folder, run once from end to end. The partitions
+were built side by side, each with its pinned thread count, and the top
+on their views. The outputs were compared byte for byte with those of the
+signed-off runs 47, 48 and 50, as listed below.
+
+======================== ===================================================
+File                     Against runs 47, 48 and 50
+======================== ===================================================
+``1_synth.v``            differs only in the source paths of its attributes
+``4_place.odb``          identical at the slice and the top, 3 bytes apart
+                         at the scorer, whose ``5_cts.odb`` is identical
+``5_cts.odb``            identical
+``6_final.odb``          identical
+``6_final.def``          identical
+``6_final.v``            identical
+``6_final.spef``         differs only in its ``*DATE`` line
+``6_final.gds``          differs only in the dates of its library and of
+                         its structures (160, 205 and 242)
+LEF and Liberty views    identical at both partitions
+======================== ===================================================
+
+The layouts of runs 47, 48 and 50 are therefore those that a clean
+checkout of commit ``b133115`` builds. The scorer's byte difference in
+its placed database was not traced.

@@ -70,6 +70,11 @@ No Level        Change                     Stage     WNS (ps) TNS (ns) Hold    D
 48 attn_scorer  constants, 341.0 x 65.9    eco       +3.3     0.0      +6.1 FF 0   0        8,544      closure
 49 bermejo_attn budget views, chains by    eco       +36.5    0.0      +1.2 FF 0   0        --         closure
                 clock, delay cells
-50 bermejo_attn late port registers        eco       +40.7    0.0      +2.4 FF 0   0        TBD        closure
+50 bermejo_attn late port registers        eco       +40.7    0.0      +2.4 FF 0   0        3,559      closure
                 trimmed
+51 attn_slice   clean clone of b133115     finish    +3.0     0.0      +6.1 FF 0   0        4,882      rebuild (equals run 47)
+52 attn_scorer  clean clone of b133115     finish    +3.3     0.0      +6.1 FF 0   0        8,544      rebuild (equals run 48)
+53 bermejo_attn clean clone of b133115     finish    +40.7    0.0      +2.4 FF 0   0        3,559      rebuild (equals run 50)
+54 attn_scorer  revision B ECO on run 52   eco       +2.7     0.0      +6.3 FF 0   --       8,558      revision_b
+55 bermejo_attn revision B views, run 53   sign-off  +40.8    0.0      +2.0 FF 0   --       3,559      revision_b
 == ============ ========================== ========= ======== ======== ======= === ======== ========== ============================

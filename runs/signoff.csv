@@ -11,6 +11,19 @@ attn_scorer,setup_slack_ns,0.003287
 attn_scorer,synth_cells,56861
 attn_scorer,timed_endpoints,24294
 attn_scorer,wire_length_um,515608
+attn_scorer_revision_b,cell_area_um2,8558.46
+attn_scorer_revision_b,core_area_um2,22281.6
+attn_scorer_revision_b,die_area_um2,22465.7
+attn_scorer_revision_b,eco_instances,69
+attn_scorer_revision_b,excepted_endpoints,0
+attn_scorer_revision_b,exceptions,2
+attn_scorer_revision_b,hold_slack_ns,0.004624
+attn_scorer_revision_b,period_ns,1.071
+attn_scorer_revision_b,power_mw,46.1867
+attn_scorer_revision_b,setup_slack_ns,0.002749
+attn_scorer_revision_b,synth_cells,56653
+attn_scorer_revision_b,timed_endpoints,24358
+attn_scorer_revision_b,wire_length_um,518534
 attn_slice,bench_pass_interval_cycles,166.9
 attn_slice,bench_slice_feed_pct,100
 attn_slice,cell_area_um2,4882.24
@@ -40,3 +53,18 @@ bermejo_attn,setup_slack_ns,0.040728
 bermejo_attn,synth_cells,16892
 bermejo_attn,timed_endpoints,20064
 bermejo_attn,wire_length_um,403439
+bermejo_attn_revision_b,bench_pass_interval_cycles,187.7
+bermejo_attn_revision_b,bench_slice_feed_pct,100
+bermejo_attn_revision_b,cell_area_um2,3559.28
+bermejo_attn_revision_b,core_area_um2,123626
+bermejo_attn_revision_b,die_area_um2,123861
+bermejo_attn_revision_b,excepted_endpoints,96
+bermejo_attn_revision_b,exceptions,26
+bermejo_attn_revision_b,hold_slack_ns,0.001998
+bermejo_attn_revision_b,max_delays_ns,1.071
+bermejo_attn_revision_b,period_ns,1.071
+bermejo_attn_revision_b,power_mw,363.785
+bermejo_attn_revision_b,setup_slack_ns,0.040787
+bermejo_attn_revision_b,synth_cells,16892
+bermejo_attn_revision_b,timed_endpoints,20064
+bermejo_attn_revision_b,wire_length_um,403439

@@ -343,3 +343,33 @@ The top's first full run failed ``levels`` alone, since the scorer's own
 run had emptied its folder to start again when the top's began. Run once
 more with both partitions' runs in place, the top gave SIGNOFF PASS with 29
 checks passed and its figures recorded.
+
+12 Runs 51 to 55
+================
+
+Runs 51 to 53 are the sign-off runs of one ``make signoff`` from a clean
+checkout of commit ``b133115``, which built every level of revision A,
+signed off the partitions while the top was built, and then the top and
+the project's own checks. It ended with exit status 0 after 10,536 s of
+wall time (2 h 56 min), on 15 cores with the levels' pinned thread counts
+and ``JOBS=6``. Each level gave SIGNOFF PASS with its figures recorded
+(``--record``), and runs/signoff.csv did not change, since the layouts are
+those of runs 47, 48 and 50. The verdicts are listed below.
+
+============== ================ ======== ==================================
+Run            Level            Checks   Not applicable
+============== ================ ======== ==================================
+51             attn_slice       28       frozen, antenna, rebuilt, levels,
+                                         faults, record
+52             attn_scorer      28       the same
+53             bermejo_attn     29       frozen, antenna, rebuilt, faults,
+                                         record
+54             attn_scorer,     29       antenna, rebuilt, levels, faults,
+               revision B                record
+============== ================ ======== ==================================
+
+The figures of runs 51 to 53 equal those of runs 47, 48 and 50 in
+section 11. Every own check of the same ``make signoff`` passed, each
+fault run failed as it must, and flat timing gave setup +3.0 ps at SS and
+hold +2.0 ps at FF and +7.7 ps at SS in both modes. The revision B runs
+are recorded in runs/revision_b.rst.

@@ -68,8 +68,12 @@ revision_b_synth_inputs = flow/synth/attn_scorer_revision_b.mk flow/synth/attn_s
                           flow/synth/common.mk $(wildcard flow/synth/*.tcl) constraints/attn_scorer_func.sdc
 revision_b_synth_key   := $(call hash,$(revision_b_synth_inputs),$(revision_b_orfs) $(revision_b_rtl_key))
 
-# Revision A's recipe on the patched copy, so that the modules the patch
-# leaves alone come out of synthesis cell for cell as in the frozen netlist
+# Revision A's recipe on the patched copy. The modules that the patch
+# leaves alone do not come out cell for cell as in the frozen netlist
+# (u_threshold has 1,917 cells against 2,048), for a cause not traced. The
+# ECO takes from this netlist only the cones behind connections that differ
+# at the top, and the sign-off equivalence check compares the final
+# netlist with it.
 $(revision_b_stamps)/synth.$(revision_b_synth_key): $(revision_b_stamps)/rtl.$(revision_b_rtl_key)
 	rm -rf $(revision_b_scorer)/orfs $(revision_b_stamps)/synth.*
 	mkdir -p $(revision_b_scorer)/logs
