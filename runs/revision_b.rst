@@ -15,7 +15,7 @@ scorer. Run 54 patched it into the scorer's final database of run 52, the
 clean rebuild of commit ``b133115``, whose layout is identical to run 48's.
 Run 55 judged the top again on run 54's views with its own layout of run
 53 unchanged. Both ran with the make rules and scripts of commit
-``7840e6f`` in a clone of their own, on links to the layouts of runs 51 to
+``b3caf8a`` in a clone of their own, on links to the layouts of runs 51 to
 53, with the scorer's pinned 8 threads. The stages and their times are
 listed below.
 
