@@ -373,3 +373,29 @@ section 11. Every own check of the same ``make signoff`` passed, each
 fault run failed as it must, and flat timing gave setup +3.0 ps at SS and
 hold +2.0 ps at FF and +7.7 ps at SS in both modes. The revision B runs
 are recorded in runs/revision_b.rst.
+
+13 Release runs on runs 51 to 55
+================================
+
+``signoff run --release`` judged each of the five configurations on the
+layouts of runs 51 to 55, with ``-j 3``, the three of revision A in the
+clean run's folder and the two of revision B in their own. These runs came
+after ``make signoff`` and the revision B steps, not within them, so they
+are a trial of the release bars and not release 1.0. Under ``--release``
+the record check compares the figures with runs/signoff.csv. The verdicts
+are listed below.
+
+======================= ============ ======== ===============================
+Configuration           Layout       Checks   Verdict
+======================= ============ ======== ===============================
+attn_slice              run 51       29       SIGNOFF PASS, record within 2%
+attn_scorer             run 52       29       SIGNOFF PASS, record within 2%
+attn_scorer_revision_b  run 54       30       SIGNOFF PASS, record within 2%
+======================= ============ ======== ===============================
+
+Every recorded figure of the partitions equals its row in runs/signoff.csv.
+The release runs of the top, ``bermejo_attn`` on run 53 and
+``bermejo_attn_revision_b`` on runs 53 and 54, had passed 28 checks each
+when they were stopped, with the DRC deck on 171 of its 256 windows. Their
+DRC, levels, goals and record checks did not finish, so neither top has a
+release verdict.
