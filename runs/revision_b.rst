@@ -33,6 +33,30 @@ Top stream and views        ``flow/scripts/merge_gds.tcl`` and      about 2 min
 
 The scorer's ECO took 39 minutes from the patched copy to its views.
 
+Synthesis of the patched copy maps modules that the patch leaves alone
+to other cells than revision A's netlist holds (``u_threshold`` 1,917
+cells against 2,048, 56,653 in all against 56,861). The table below
+holds run 52's netlist and four synthesis runs outside the build, each
+with revision A's recipe in a clone of commit ``2d2805f``.
+
+=============================================== ============= ===========
+RTL and folder                                  u_threshold   All cells
+=============================================== ============= ===========
+Revision A, run 52                              2,048         56,861
+Revision A, read from revision B's folder       2,048         56,861
+Revision A with ``scorer_keep.sv`` added unused 2,048         56,861
+Revision B, read from ``rtl/scorer``            1,917         56,653
+Revision B, read from its own folder            1,917         56,653
+=============================================== ============= ===========
+
+Neither the folder nor the new file alone moves a cell. In the
+canonicalized RTLIL of both revisions the threshold module is the same
+text but for its source paths and its generated names, whose numbers stand
+4 higher in revision B, where the keep unit's multiplexers take the
+numbers ahead of them. The same logic under other generated names thus maps to
+other cells. Which synthesis step turns the names into cells was not
+traced.
+
 2 Instances
 ===========
 
@@ -65,9 +89,13 @@ Nets rerouted                      321       ``nets_rerouted``
 ================================== ========= ==================================
 
 The own count leaves out fill, decap and tap cells, which the finish stage
-places afresh. The frozen check counts 17 cells resized where the own
-count finds 14, and the gap was not traced. The own count fails with a
-limit of 10 on the same databases (``make revision-b-count-fault``).
+places afresh. It classes a cell that both moved and changed master as
+moved, and the frozen check counts it as resized as well. The three
+moved cells are such inverters (``_543_`` INVx3 to INVx6, ``_546_``
+INVx3 to INVx4, ``_555_`` INVx3 to INVx13, read from run 54's databases
+with odb), so the frozen check's 17 resized cells are the own count's 14
+and these 3. The own count fails with a limit of 10 on the same
+databases (``make revision-b-count-fault``).
 
 The frozen check passes with the scorer's ports, pins, pin order, outline
 and clock tree unchanged, the 16 flops of ``u_keep`` being the clock
