@@ -124,6 +124,32 @@ partitions, as the project's flat timing does. Flat timing is the more
 exact of the two, since a timing model holds one arc per output pin for
 both setup and hold.
 
+``make top-view-match`` times every data port of the top on its Liberty
+view and on its routed layout at SS, FF and TT, against an ideal clock
+edge at the clock port, and fails where the view reads more than 1 ps of
+slack over the layout. The timing model takes no derate into its arcs, so
+it is compared with the layout timed without derates.
+``make revision-b-top-view-match`` does the same for revision B. On run
+53's layout with the views that ``make handoff`` writes, the views match
+the layout within 0.01 ps at setup on every port and at hold on every
+input, and read 7 to 14 ps less setup slack than the layout on outputs.
+Against the layout timed with the sign-off derates, the views read more
+slack than the layout by the worst amounts listed below.
+
+======= =========== =========== ============ ============
+Corner  Input setup Input hold  Output setup Output hold
+======= =========== =========== ============ ============
+SS      57.8 ps     55.3 ps     51.5 ps      398.0 ps
+FF      35.8 ps     35.4 ps     35.2 ps      237.9 ps
+TT      42.8 ps     42.5 ps     41.2 ps      298.4 ps
+======= =========== =========== ============ ============
+
+A chip that times the block on its views adds its own on-chip variation
+margin at the ports. Each output's arc follows its latest path, so the
+view's earliest clock-to-output stands up to 351 ps after the layout's at
+SS, on ``query_ready``, whose earliest path is short. Hold at chip
+registers fed by the block's outputs is therefore timed flat.
+
 6 Scan
 ======
 

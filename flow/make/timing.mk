@@ -183,3 +183,55 @@ view-gap:
 	     END { printf "\n%d pins, gap %.1f to %.1f ps, mean %.1f ps\n", n, low, high, sum / n }' \
 	  $(gap_dir)/view_FF.txt $(gap_dir)/flat_FF.txt > build/reports/view_gap.rpt
 	tail -1 build/reports/view_gap.rpt
+
+# ============================================================================
+# Top views against the top's layout
+# ============================================================================
+
+.PHONY: top-view-match top-view-match-fault
+
+# Every data port's slack on the top's Liberty view and on its routed layout,
+# at SS, FF and TT. The views are those of the views stage, so the target
+# fails until the top's hand-off has been built.
+top_view_dir    = build/timing/top_view_match$(FLAT_TAG)
+top_view_report = build/reports/top_view_match$(FLAT_TAG).rpt
+top_view_files  = $(LAYOUT_ROOT)/bermejo_attn/views
+top_view_env    = VIEW_DIR=$(top_view_files) LAYOUT_ROOT=$(LAYOUT_ROOT)
+
+top-view-match:
+	rm -rf $(top_view_dir)
+	mkdir -p $(top_view_dir) $(dir $(top_view_report))
+	status=0; \
+	for corner in SS FF TT; do \
+	  for derate in 0 1; do \
+	    DERATE=$$derate SESSION=layout CORNER=$$corner $(top_view_env) \
+	      OUT_FILE=$(top_view_dir)/$${corner}_layout_$$derate.txt \
+	      $(STA) -no_init -exit flow/checks/top_view_match.tcl \
+	      > $(top_view_dir)/$${corner}_layout_$$derate.log 2>&1 || status=1; \
+	  done; \
+	  SESSION=view CORNER=$$corner $(top_view_env) OUT_FILE=$(top_view_dir)/$${corner}_view.txt \
+	    BASIS_TABLE=$(top_view_dir)/$${corner}_layout_0.txt OCV_TABLE=$(top_view_dir)/$${corner}_layout_1.txt \
+	    REPORT_FILE=$(top_view_dir)/$$corner.rpt \
+	    $(STA) -no_init -exit flow/checks/top_view_match.tcl > $(top_view_dir)/$${corner}_view.log 2>&1 || status=1; \
+	  grep -v "^OPTIMISTIC\|^MISMATCH\|^MISSING" $(top_view_dir)/$$corner.rpt || { echo "TOP VIEW MATCH FAIL: no report at $$corner"; status=1; }; \
+	  echo; \
+	done > $(top_view_report); \
+	cat $(top_view_report); \
+	exit $$status
+
+# The fast view judged against the slow layout must fail
+top-view-match-fault:
+	rm -rf $(top_view_dir)_fault
+	mkdir -p $(top_view_dir)_fault
+	for derate in 0 1; do \
+	  DERATE=$$derate SESSION=layout CORNER=SS $(top_view_env) OUT_FILE=$(top_view_dir)_fault/SS_layout_$$derate.txt \
+	    $(STA) -no_init -exit flow/checks/top_view_match.tcl > $(top_view_dir)_fault/SS_layout_$$derate.log 2>&1 || exit 1; \
+	done
+	if VIEW_CORNER=FF SESSION=view CORNER=SS $(top_view_env) OUT_FILE=$(top_view_dir)_fault/SS_view.txt \
+	     BASIS_TABLE=$(top_view_dir)_fault/SS_layout_0.txt OCV_TABLE=$(top_view_dir)_fault/SS_layout_1.txt \
+	     REPORT_FILE=$(top_view_dir)_fault/SS.rpt \
+	     $(STA) -no_init -exit flow/checks/top_view_match.tcl > $(top_view_dir)_fault/SS_view.log 2>&1; then \
+	  echo "TOP VIEW MATCH FAULT: the fast view passed against the slow layout"; exit 1; \
+	fi
+	tail -1 $(top_view_dir)_fault/SS.rpt
+	grep -q "^TOP VIEW MATCH FAIL" $(top_view_dir)_fault/SS.rpt
