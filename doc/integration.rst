@@ -124,7 +124,9 @@ partitions, as the project's flat timing does. Flat timing is the more
 exact of the two, since a timing model holds one arc per output pin for
 both setup and hold.
 
-``make top-view-match`` times every data port of the top on its Liberty
+``make top-view-match`` first compares the top's LEF with its routed
+layout, each port's name, direction, use and pin rectangle and the size,
+and then times every data port of the top on its Liberty
 view and on its routed layout at SS, FF and TT, against an ideal clock
 edge at the clock port, and fails where the view reads more than 1 ps of
 slack over the layout. The timing model takes no derate into its arcs, so

@@ -202,6 +202,11 @@ top-view-match:
 	rm -rf $(top_view_dir)
 	mkdir -p $(top_view_dir) $(dir $(top_view_report))
 	status=0; \
+	{ LAYOUT_ROOT=$(LAYOUT_ROOT) LEF_FILE=$(top_view_files)/bermejo_attn.lef \
+	    openroad -exit -no_init flow/checks/top_lef_match.tcl > $(top_view_dir)/lef.log 2>&1 || status=1; \
+	  grep "^TOP LEF MATCH\|^SIZE\|^MISSING\|^TYPE\|^SHAPE\|^EXTRA" $(top_view_dir)/lef.log \
+	    || echo "TOP LEF MATCH FAIL: no verdict"; \
+	  echo; \
 	for corner in SS FF TT; do \
 	  for derate in 0 1; do \
 	    DERATE=$$derate SESSION=layout CORNER=$$corner $(top_view_env) \
@@ -215,14 +220,22 @@ top-view-match:
 	    $(STA) -no_init -exit flow/checks/top_view_match.tcl > $(top_view_dir)/$${corner}_view.log 2>&1 || status=1; \
 	  grep -v "^OPTIMISTIC\|^MISMATCH\|^MISSING" $(top_view_dir)/$$corner.rpt || { echo "TOP VIEW MATCH FAIL: no report at $$corner"; status=1; }; \
 	  echo; \
-	done > $(top_view_report); \
+	done; } > $(top_view_report); \
 	cat $(top_view_report); \
 	exit $$status
 
-# The fast view judged against the slow layout must fail
+# An abstract with its clock pin renamed, and the fast view judged against
+# the slow layout, must each fail
 top-view-match-fault:
 	rm -rf $(top_view_dir)_fault
 	mkdir -p $(top_view_dir)_fault
+	sed 's/^  PIN core_clk$$/  PIN core_clock/; s/^  END core_clk$$/  END core_clock/' \
+	  $(top_view_files)/bermejo_attn.lef > $(top_view_dir)_fault/renamed.lef
+	if LAYOUT_ROOT=$(LAYOUT_ROOT) LEF_FILE=$(top_view_dir)_fault/renamed.lef \
+	     openroad -exit -no_init flow/checks/top_lef_match.tcl > $(top_view_dir)_fault/lef.log 2>&1; then \
+	  echo "TOP LEF MATCH FAULT: the renamed abstract passed"; exit 1; \
+	fi
+	grep "^TOP LEF MATCH FAIL" $(top_view_dir)_fault/lef.log
 	for derate in 0 1; do \
 	  DERATE=$$derate SESSION=layout CORNER=SS $(top_view_env) OUT_FILE=$(top_view_dir)_fault/SS_layout_$$derate.txt \
 	    $(STA) -no_init -exit flow/checks/top_view_match.tcl > $(top_view_dir)_fault/SS_layout_$$derate.log 2>&1 || exit 1; \
