@@ -209,3 +209,68 @@ stage is of no use, since a placement view holds no partition tree and read
 gated result subtrees 47.9 and 53.0 ps after the mean, which led to the
 trim of run 50. Flat timing passed on both top runs, with hold at FF of
 +0.4 ps on run 49 and +2.0 ps on run 50.
+
+10 The partitions' hold cells
+=============================
+
+The final layouts of the partitions, those of runs 51 and 52, hold 2,796
+and 4,121 hold cells, which hold repair names ``hold<n>``, inside modules
+as well. The slice's are all BUFx2 (203.8 um2), and the scorer's 3,846
+HB4xp67 delay cells and 275 BUFx2 (412.6 um2). No other delay cell stands
+in either layout. ``make hold-classes`` runs flow/checks/hold_classes.tcl
+at FF and SS on each, one corner a session with the functional constraints,
+the final parasitics and ``scan_en`` free as during hold repair. Each cell
+is classed by the worst hold path through it, from its start point to its
+endpoint. The script's figures are medians over a class's cells, and a
+path's clock term is its capture clock less its launch clock, with the
+10 ps uncertainty and less the reconvergence credit. The slice's classes
+at FF are listed below.
+
+================================= ====== ========= ======== ======= ======= ==========
+Class                             Cells  Area      Crossing Clock   Data    Needed
+                                         (um2)     subtrees term            alone
+================================= ====== ========= ======== ======= ======= ==========
+Input ports to registers          1,649  120.2     0        58.1 ps 19.3 ps 1,649
+Scan shift links                  853    62.2      683      49.3 ps 37.7 ps 634
+Registers to SRAM inputs          214    15.6      0        28.7 ps 67.0 ps 191
+Register to register, functional  35     2.6       35       77.3 ps 55.2 ps 31
+Scan chain ports                  34     2.5       0        60.4 ps 20.3 ps 34
+Scan enable                       11     0.8       0        57.9 ps 49.7 ps 9
+================================= ====== ========= ======== ======= ======= ==========
+
+Crossing counts the cells whose path is launched and captured on
+different subtrees, a clock gate's or the register tree. Needed alone
+counts the cells whose path would miss hold without its hold cells, on an
+estimate that takes their own delay off the path's slack. The scorer's
+classes at FF are listed below.
+
+================================= ====== ========= ======== ======= ======= ==========
+Class                             Cells  Area      Crossing Clock   Data    Needed
+                                         (um2)     subtrees term            alone
+================================= ====== ========= ======== ======= ======= ==========
+Registers to SRAM inputs          1,926  196.6     1,926    64.8 ps 47.5 ps 1,926
+Scan shift links                  1,610  164.3     1,330    35.7 ps 36.8 ps 815
+Input ports to registers          550    48.6      0        59.7 ps 31.6 ps 542
+Scan enable                       13     0.9       0        60.1 ps 51.6 ps 11
+Register to register, functional  11     1.1       9        43.7 ps 47.0 ps 4
+Scan chain ports                  11     1.0       0        54.4 ps 36.3 ps 7
+================================= ====== ========= ======== ======= ======= ==========
+
+No hold cell serves an output port, an SRAM output or a clock gate enable.
+At SS the slice's cells keep their classes, and 69 of the scorer's move
+from the SRAM inputs to the scan links.
+
+Three causes hold most of the cells. The inputs' zero minimum delay, with
+``scan_in`` and ``scan_en``, asks about 58 ps of each port path at FF
+against 19 to 32 ps of port buffer and wire, which takes 1,694 of the
+slice's cells and 574 of the scorer's. The partitions' scan chains are
+stitched by location, so most scan links that need cells cross between a
+clock gate's subtree and the register tree, which share only the root and
+get no reconvergence credit. The scorer's summary buffer writes its four
+macros from gated subtrees, and the macros' 50 ps hold time, from their
+typical view only, adds to that clock term on all 1,024 write data
+inputs. Grouping the partitions' chains by clock net, as the top's are,
+and balancing the gated subtrees to the register tree would address the
+second and third, and a minimum input delay needs a budget in the
+specification first. None of these was run, so their savings are not
+measured. The figures at TT and in shift mode were not taken.

@@ -248,3 +248,37 @@ top-view-match-fault:
 	fi
 	tail -1 $(top_view_dir)_fault/SS.rpt
 	grep -q "^TOP VIEW MATCH FAIL" $(top_view_dir)_fault/SS.rpt
+
+# ============================================================================
+# Hold cells of the partitions
+# ============================================================================
+
+.PHONY: hold-classes hold-classes-fault
+
+# Each partition's final hold cells classed by path at FF and SS. A
+# measurement for the records, which judges nothing.
+hold-classes:
+	mkdir -p build/reports
+	for level in attn_slice attn_scorer; do \
+	  for corner in FF SS; do \
+	    LEVEL=$$level BUILD=$(LAYOUT_ROOT)/$$level CORNER=$$corner \
+	      REPORT_FILE=build/reports/hold_classes_$${level}_$$corner.rpt \
+	      openroad -exit -no_init -threads 1 flow/checks/hold_classes.tcl \
+	      > build/reports/hold_classes_$${level}_$$corner.log 2>&1 || exit 1; \
+	    tail -1 build/reports/hold_classes_$${level}_$$corner.log; \
+	  done; \
+	done
+
+# The slice's placed database, which has no hold cell, must stop the script
+hold_fault_dir = build/timing/hold_classes_fault
+
+hold-classes-fault:
+	rm -rf $(hold_fault_dir)
+	mkdir -p $(hold_fault_dir)
+	ln -s $(CURDIR)/$(LAYOUT_ROOT)/attn_slice/4_place.odb $(hold_fault_dir)/6_final.odb
+	ln -s $(CURDIR)/$(LAYOUT_ROOT)/attn_slice/6_final.spef $(hold_fault_dir)/6_final.spef
+	if LEVEL=attn_slice BUILD=$(hold_fault_dir) CORNER=FF REPORT_FILE=$(hold_fault_dir)/hold_classes.rpt \
+	     openroad -exit -no_init -threads 1 flow/checks/hold_classes.tcl > $(hold_fault_dir)/hold_classes.log 2>&1; then \
+	  echo "HOLD CLASSES FAULT: the placed database passed"; exit 1; \
+	fi
+	grep "^HOLD CLASSES ERROR: no hold cell" $(hold_fault_dir)/hold_classes.log
