@@ -131,8 +131,9 @@ view and on its routed layout at SS, FF and TT, against an ideal clock
 edge at the clock port, and fails where the view reads more than 1 ps of
 slack over the layout. The timing model takes no derate into its arcs, so
 it is compared with the layout timed without derates.
-``make revision-b-top-view-match`` does the same for revision B. On run
-53's layout with the views that ``make handoff`` writes, the views match
+``make revision-b-top-view-match`` does the same for revision B. On the
+release run's top layout (run 59, equal to run 53's) with the views that
+``make handoff`` writes, and on revision B's (run 60), the views match
 the layout within 0.01 ps at setup on every port and at hold on every
 input, and read 7 to 14 ps less setup slack than the layout on outputs.
 Against the layout timed with the sign-off derates, the views read more

@@ -126,3 +126,33 @@ LEF and Liberty views    identical at both partitions
 The layouts of runs 47, 48 and 50 are therefore those that a clean
 checkout of commit ``b133115`` builds. The scorer's byte difference in
 its placed database was not traced.
+
+7 Both revisions from commit 2d2805f (runs 56 to 60)
+====================================================
+
+Runs 56 to 60 are the release run, one ``make signoff RELEASE=1`` from a
+clean checkout of commit ``2d2805f`` in a folder of its own with an empty
+build folder (runs/signoff_runs.rst, section 14). Its outputs were
+compared byte for byte with those of runs 47, 48 and 50 for revision A and
+of run 54 for revision B, as listed below.
+
+======================== ===================================================
+File                     Against runs 47, 48, 50 and 54
+======================== ===================================================
+``1_synth.v``            differs only in the source paths of its
+                         attributes, at every level and in revision B
+``4_place.odb``          identical at the top, 6 bytes apart at the slice
+                         and 3 at the scorer, whose ``5_cts.odb`` are
+                         identical
+``5_cts.odb``            identical
+``6_final.odb``          identical, revision B's scorer included
+``6_final.def``          identical, revision B's scorer included
+``6_final.v``            identical, revision B's scorer included
+``6_final.spef``         differs only in its ``*DATE`` line
+``6_final.gds``          differs only in the dates of its library and of
+                         its structures, read record by record
+LEF and Liberty views    identical at every level of both revisions
+======================== ===================================================
+
+The layouts of both revisions are therefore those that a clean checkout
+builds. The byte differences in the placed databases were not traced.

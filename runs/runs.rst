@@ -77,4 +77,9 @@ No Level        Change                     Stage     WNS (ps) TNS (ns) Hold    D
 53 bermejo_attn clean clone of b133115     finish    +40.7    0.0      +2.4 FF 0   0        3,559      rebuild (equals run 50)
 54 attn_scorer  revision B ECO on run 52   eco       +2.7     0.0      +6.3 FF 0   --       8,558      revision_b
 55 bermejo_attn revision B views, run 53   sign-off  +40.8    0.0      +2.0 FF 0   --       3,559      revision_b
+56 attn_slice   clean clone of 2d2805f     finish    +3.0     0.0      +6.1 FF 0   0        4,882      rebuild (equals run 47)
+57 attn_scorer  clean clone of 2d2805f     finish    +3.3     0.0      +6.1 FF 0   0        8,544      rebuild (equals run 48)
+58 attn_scorer  clean clone, revision B    eco       +2.7     0.0      +6.3 FF 0   --       8,558      rebuild (equals run 54)
+59 bermejo_attn clean clone of 2d2805f     finish    +40.7    0.0      +2.4 FF 0   0        3,559      rebuild (equals run 50)
+60 bermejo_attn clean clone, revision B    sign-off  +40.8    0.0      +2.0 FF 0   --       3,559      rebuild (equals run 55)
 == ============ ========================== ========= ======== ======== ======= === ======== ========== ============================

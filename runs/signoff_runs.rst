@@ -399,3 +399,43 @@ The release runs of the top, ``bermejo_attn`` on run 53 and
 when they were stopped, with the DRC deck on 171 of its 256 windows. Their
 DRC, levels, goals and record checks did not finish, so neither top has a
 release verdict.
+
+14 Release 1.0, runs 56 to 60
+=============================
+
+Runs 56 to 60 are the sign-off runs of one ``make signoff RELEASE=1`` from
+a clean checkout of commit ``2d2805f``, a clone in a folder of its own with
+an empty build folder. It built every level of revision A, the revision B
+ECO of the scorer and revision B's top stream and views, ran
+``signoff run --release`` on all five configurations and then every own
+check of the target. It ended with exit status 0 after 18,101 s of
+wall time, on 15 cores with the levels' pinned thread counts and
+``JOBS=6``. The verdicts are listed below.
+
+============== ======================== ======== =============================
+Run            Configuration            Checks   Not applicable
+============== ======================== ======== =============================
+56             attn_slice               29       frozen, antenna, rebuilt,
+                                                 levels, faults
+57             attn_scorer              29       the same
+58             attn_scorer_revision_b   30       antenna, rebuilt, levels,
+                                                 faults
+59             bermejo_attn             30       frozen, antenna, rebuilt,
+                                                 faults
+60             bermejo_attn_revision_b  30       frozen, antenna, rebuilt,
+                                                 faults
+============== ======================== ======== =============================
+
+Each gave SIGNOFF PASS under the release bars, and the record check found
+every recorded figure equal to runs/signoff.csv. The layouts are those of
+runs 47, 48, 50 and 54 (runs/rebuild.rst, section 7), so the figures are
+theirs: slice setup +2.96 ps and hold +6.11 ps, scorer +3.29 and +4.53 ps,
+revision B scorer +2.75 and +4.62 ps, top +40.7 ps with hold +2.00 ps at
+FF and +7.72 ps at SS. Every own check of the target passed, each fault
+run failing as it must: scan shift through every chain, the four-state
+reset checks, flat timing of revision A (+3.0 ps setup at SS, +2.0 ps hold
+at FF, +7.7 ps at SS, in both modes) and of revision B (+2.7 ps setup at
+SS, +2.0 ps hold at FF), the final-layout targets, the corner figures, the
+issue latency, the softmax equivalence, the ECO count (69 of 300) and the
+loop's worst path (+2.7 ps in revision B, +5.3 ps in revision A), and the
+hand-off of both revisions.
