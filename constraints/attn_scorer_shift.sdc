@@ -65,7 +65,23 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 set port_budget [expr {0.6 * $core_period}]
 
+# Minimum delay budget of the data inputs
+# The top's drivers reach each data input no earlier than 30 ps after the
+# mean, in both modes (specification, section 4.5). The scan ports keep 0,
+# and each port gets one minimum delay only.
+set input_hold_budget 30
+set scan_inputs {}
+set budget_inputs {}
+foreach port $data_inputs {
+  if {[string match scan_* [get_full_name $port]]} {
+    lappend scan_inputs $port
+  } else {
+    lappend budget_inputs $port
+  }
+}
+
 set_input_delay  {*}$outside -max $port_budget $data_inputs
-set_input_delay  {*}$outside -min 0            $data_inputs
+set_input_delay  {*}$outside -min 0            $scan_inputs
+set_input_delay  {*}$outside -min $input_hold_budget $budget_inputs
 set_output_delay {*}$outside -max $port_budget [all_outputs]
 set_output_delay {*}$outside -min 0            [all_outputs]

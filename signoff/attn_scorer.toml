@@ -24,18 +24,29 @@ sdc  = ["constraints/attn_scorer_func.sdc"]
 name = "shift"
 sdc  = ["constraints/attn_scorer_shift.sdc"]
 
-# Partition port budget: 60% of the period outside the partition
+# Partition port budget: 60% of the period outside the partition, and a
+# minimum delay budget of 30 ps at the data inputs (specification, section 4.5)
 [[timing.port]]
 name      = ["*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.643]
+input_ns  = [0.030, 0.643]
 output_ns = [0.0, 0.643]
+
+[[timing.port]]
+name      = ["scan_in*", "scan_en"]
+modes     = ["func"]
+input_ns  = [0.0, 0.643]
 
 [[timing.port]]
 name      = ["*"]
 modes     = ["shift"]
-input_ns  = [0.0, 6.0]
+input_ns  = [0.030, 6.0]
 output_ns = [0.0, 6.0]
+
+[[timing.port]]
+name      = ["scan_in*", "scan_en"]
+modes     = ["shift"]
+input_ns  = [0.0, 6.0]
 
 [[timing.port]]
 name    = ["*"]

@@ -96,6 +96,41 @@ proc limit_input_transition {lib_file budget} {
   close $out
 }
 
+# Data inputs' hold arcs raised to a floor
+# Every number of a hold_rising arc on a pin other than the clock and the
+# scan ports is raised to the floor. Returns the count of pins raised.
+proc raise_input_hold {lib_file floor} {
+  set in [open $lib_file]
+  set lines [split [read $in] "\n"]
+  close $in
+  set out [open $lib_file w]
+  set pin ""
+  set hold 0
+  set raised {}
+  foreach line $lines {
+    if {[regexp {^\s*pin\("?([^")]+)"?\)} $line -> pin]} {
+      set hold 0
+    }
+    if {[regexp {^\s*timing_type : (\S+);} $line -> type]} {
+      set hold [expr {$type eq "hold_rising" && ![regexp {^(core_clk|scan_)} $pin]}]
+    }
+    if {$hold && [regexp {^(\s*values\(")([^"]+)("\);)$} $line -> head value tail]} {
+      if {![string is double -strict $value]} {
+        error "raise_input_hold: hold arc of $pin is not a scalar: $line"
+      }
+      if {$value < $floor} {
+        set line [format "%s%.5f%s" $head $floor $tail]
+        if {$pin ni $raised} {
+          lappend raised $pin
+        }
+      }
+    }
+    puts $out $line
+  }
+  close $out
+  return [llength $raised]
+}
+
 # Slew and capacitance repair with a margin
 # Placement and global-route estimates came out shorter than the routed
 # wires. Nets along the top's band were within the slew limit on the

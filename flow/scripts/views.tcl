@@ -40,6 +40,18 @@ set view_name ${level}_[dict get $view_corner_names $corner]
 write_timing_model -library_name $view_name $build/views/$view_name.lib
 limit_input_transition $build/views/$view_name.lib $input_transition_budget
 
+# Data inputs' hold arcs at the budget
+# A timing view takes no port delay, so each data input's hold arc is
+# raised to the partition's mean register clock arrival from its clock
+# pin, without derates, plus the minimum delay budget less the top's 10 ps
+# hold uncertainty (specification, section 4.5).
+unset_timing_derate
+set mean_arrival [mean_clock_arrival core_clk]
+set hold_floor [expr {$mean_arrival + $input_hold_budget - 10}]
+set raised [raise_input_hold $build/views/$view_name.lib $hold_floor]
+puts [format "Input hold arcs raised to %.2f ps (mean register clock arrival %.2f ps): %d pins" \
+  $hold_floor $mean_arrival $raised]
+
 # Supply pins cut at the partition's own M5 joins
 # The top's IR solver draws a partition's current at the middle of each pin
 # rectangle and at its ends. Written as one rectangle across the partition,
