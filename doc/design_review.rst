@@ -20,7 +20,7 @@ come from a reading of the minimum delay budget of the specification,
 section 4.5, against the specification and the plan before any run with
 it, with the top's fastest paths into each partition worked through it at
 FF and SS on release 1.0's layouts rebuilt as runs 61 to 63. Their fixes
-are stated in the table and are not yet in the specification. Each
+are stated in the table and are in the specification. Each
 finding below has its failing case, its severity, the fix taken into the
 specification or the reason for none, and the test or run that covers it.
 Test names are runs of the top-level bench (``attn_tb``) or the scorer bench

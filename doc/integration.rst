@@ -78,6 +78,14 @@ The block was closed with the kit's BUFx2 driving each input and 10 fF on
 each output. Inside the block, each partition input has a transition
 budget of 250 ps, which the top meets (237.5 ps at worst at SS).
 
+Each partition's data inputs also have a minimum delay budget of 30 ps,
+counted from the partition's mean register clock arrival (specification,
+section 4.5). The partitions close hold with it, and their timing views
+carry it in their hold arcs. A chip that places a partition on its own
+must meet that budget at the partition's data inputs. The block's own
+ports keep a minimum delay of 0, since every hold path into a partition
+data input starts at a top register.
+
 4 Power
 =======
 

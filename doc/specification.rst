@@ -488,8 +488,13 @@ register through one inverter, so the top meets the budget with a hold
 cell of its own on the branch to that partition. At SS the earliest
 arrival was 54.9 ps. Estimated on runs 61 and 62, the budget leaves about
 717 of the slice's 1,649 and 295 of the scorer's 550 input hold cells,
-against 473 and 190 at 40 ps, where the top would pad 108 pins. The
-budget is not yet applied in the constraints, the views or the flow.
+against 473 and 190 at 40 ps, where the top would pad 108 pins.
+
+The partitions' constraints set the budget as the data inputs' minimum
+delay in both modes, and their sign-off configurations hold them to it.
+Their views step raises the hold arcs, and flat timing compares every
+partition data input's earliest rising and falling arrival with the
+budget in each session, failing at FF and SS below it.
 
 Each data input of a partition has a transition budget of 250 ps at every
 corner. The partition closes its timing with that input transition, its

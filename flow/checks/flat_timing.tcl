@@ -274,16 +274,24 @@ report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
 report_checks -path_delay max -group_path_count 5 -format end -digits 1 > $report_dir/endpoints.rpt
 report_checks -path_delay min -group_path_count 5 -format end -digits 1 >> $report_dir/endpoints.rpt
 
-# Partition input arrivals
-# Where INPUT_ARRIVALS names a file, the earliest arrival at each data input
-# of each partition instance is written there, counted from the mean clock
-# arrival at that instance's registers, the reference of the partition's
-# port budgets. The arrival is taken at the first cell pin inside the
-# instance, on the path with the least hold slack through the pin.
-if {[info exists ::env(INPUT_ARRIVALS)] && [llength $partitions]} {
+# Partition input arrivals against the minimum delay budget
+# The earliest rising and the earliest falling arrival at each data input
+# of each partition instance are taken at the input's first cell pins
+# inside the instance and counted from the mean clock arrival of that
+# instance's registers, the reference of the partition's port budgets
+# (specification, section 4.5). Every input is written to
+# input_arrivals.txt, and one under the budget fails the session at FF and
+# SS. INPUT_BUDGET, in ps, replaces the budget for the fault run. An input
+# driven by a constant has no arrival and is listed as untimed.
+set input_budget [expr {[info exists ::env(INPUT_BUDGET)] ? $::env(INPUT_BUDGET) : 30.0}]
+set input_count 0
+set input_below 0
+set input_untimed 0
+set input_earliest {}
+if {[llength $partitions]} {
   set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
-  set arrivals [open $::env(INPUT_ARRIVALS) w]
-  puts $arrivals "# instance port arrival_ps hold_slack_ps first_pin (earliest arrival from the instance's mean register clock, $corner, $mode)"
+  set arrivals [open $report_dir/input_arrivals.txt w]
+  puts $arrivals "# instance port rise_ps fall_ps first_pins (earliest arrival from the instance's mean register clock, $corner, $mode, budget $input_budget ps)"
   dict for {path partition} $partition_paths {
     set sum 0.0
     set count 0
@@ -300,29 +308,54 @@ if {[info exists ::env(INPUT_ARRIVALS)] && [llength $partitions]} {
     foreach port [get_pins -of_objects [get_cells $path] -filter "direction == input"] {
       set port_name [get_property $port lib_pin_name]
       if {[regexp {^(core_clk|scan_en|scan_in)} $port_name]} continue
-      set path_ends [find_timing_paths -path_delay min -through $port]
-      if {![llength $path_ends]} {
-        puts $arrivals [format "%s %s untimed" $path $port_name]
-        continue
-      }
-      set path_end [lindex $path_ends 0]
-      set first ""
-      foreach point [get_property $path_end points] {
-        set pin_name [get_full_name [get_property $point pin]]
-        if {[string match $path/* $pin_name]} {
-          set first $pin_name
-          set arrival [get_property $point arrival]
-          break
+      incr input_count
+
+      # First cell pins inside the instance
+      set loads {}
+      set connected [$port connected_pin_iterator]
+      while {[$connected has_next]} {
+        set other [$connected next]
+        if {[$other is_leaf] && [$other is_load] && [string match $path/* [sta::get_full_name $other]]} {
+          lappend loads $other
         }
       }
-      if {$first eq ""} {
-        stop "the hold path through $path/$port_name has no pin inside $path"
+      $connected finish
+      if {![llength $loads]} {
+        stop "$path/$port_name reaches no cell pin inside $path"
       }
-      puts $arrivals [format "%s %s %.1f %.1f %s" $path $port_name [expr {$arrival - $mean}] \
-        [get_property $path_end slack] $first]
+
+      set earliest {}
+      foreach edge {rise fall} {
+        set times {}
+        foreach load $loads {
+          set time [get_property $load arrival_min_$edge]
+          if {[string is double -strict $time] && abs($time) < 1e6} {
+            lappend times $time
+          }
+        }
+        lappend earliest [expr {[llength $times] ? [tcl::mathfunc::min {*}$times] - $mean : ""}]
+      }
+      set load_names [join [lmap load $loads {sta::get_full_name $load}] ,]
+      if {"" in $earliest} {
+        puts $arrivals [format "%s %s untimed %s" $path $port_name $load_names]
+        incr input_untimed
+        continue
+      }
+      lassign $earliest rise fall
+      set early [expr {min($rise, $fall)}]
+      if {$early < $input_budget} {
+        incr input_below
+      }
+      if {![llength $input_earliest] || $early < [lindex $input_earliest 0]} {
+        set input_earliest [list $early $path/$port_name]
+      }
+      puts $arrivals [format "%s %s %.1f %.1f %s" $path $port_name $rise $fall $load_names]
     }
   }
   close $arrivals
+  if {![llength $input_earliest]} {
+    stop "no timed partition data input"
+  }
 }
 
 # Verdict
@@ -333,6 +366,9 @@ if {"setup" in $judged && $setup_wns < 0} {
   set verdict FAIL
 }
 if {"hold" in $judged && $hold_wns < 0} {
+  set verdict FAIL
+}
+if {"hold" in $judged && $input_below} {
   set verdict FAIL
 }
 
@@ -348,6 +384,13 @@ set line [format "%-13s %-6s %-3s  setup %9.1f %12.1f   hold %9.1f %12.1f ps   %
   [expr {[clock seconds] - $start_time}] [expr {$peak_memory / 1048576.0}]]
 set summary [open $report_dir/summary.txt w]
 puts $summary $line
+if {$input_count} {
+  set input_line [format "%-13s %-6s %-3s  inputs %d, earliest %.1f ps at %s, %d under the %.1f ps budget, %d untimed   %s" \
+    $level $mode $corner $input_count {*}$input_earliest $input_below $input_budget $input_untimed \
+    [expr {"hold" in $judged ? ($input_below ? "FAIL" : "PASS") : "REPORT"}]]
+  puts $summary $input_line
+  puts $input_line
+}
 close $summary
 puts $line
 

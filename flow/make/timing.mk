@@ -50,16 +50,18 @@ flat-timing:
 # Flat timing faults
 # ============================================================================
 
-# A core period 300 ps short must fail setup at SS, and a partition's SPEF
-# cut after its first net must stop the run before any timing.
+# A core period 300 ps short must fail setup at SS, a partition's SPEF cut
+# after its first net must stop the run before any timing, and a minimum
+# delay budget of 60 ps must fail the partition input arrivals at FF.
 fault_dir      = build/timing/fault
 fault_levels   = $(FLAT_LEVEL) $(if $(filter bermejo_attn,$(FLAT_LEVEL)),$(PARTITIONS))
 fault_spef     = $(lastword $(fault_levels))
 fault_instance = $(if $(filter bermejo_attn,$(FLAT_LEVEL)),u_scorer,$(FLAT_LEVEL))
+partition_inputs = $(filter bermejo_attn,$(FLAT_LEVEL))
 
 flat-timing-fault:
 	rm -rf $(fault_dir)
-	mkdir -p $(fault_dir)/short_period $(fault_dir)/no_parasitics
+	mkdir -p $(fault_dir)/short_period $(fault_dir)/no_parasitics $(fault_dir)/input_budget
 	awk '$$1 == "set" && $$2 == "core_period" { $$3 -= 300 } { print }' \
 	  constraints/$(FLAT_LEVEL)_func.sdc > $(fault_dir)/short_period.sdc
 	! cmp -s constraints/$(FLAT_LEVEL)_func.sdc $(fault_dir)/short_period.sdc
@@ -78,13 +80,20 @@ flat-timing-fault:
 	    LAYOUT_ROOT=$(fault_dir)/layout REPORT_DIR=$(fault_dir)/no_parasitics \
 	    $(STA) -no_init -exit flow/checks/flat_timing.tcl > $(fault_dir)/no_parasitics/session.log 2>&1 \
 	    && echo 0 > $(fault_dir)/no_parasitics/status || echo $$? > $(fault_dir)/no_parasitics/status ) & \
+	$(if $(partition_inputs),( LEVEL=$(FLAT_LEVEL) MODE=func CORNER=FF INPUT_BUDGET=60 \
+	    LAYOUT_ROOT=$(LAYOUT_ROOT) REPORT_DIR=$(fault_dir)/input_budget \
+	    $(STA) -no_init -exit flow/checks/flat_timing.tcl > $(fault_dir)/input_budget/session.log 2>&1 \
+	    && echo 0 > $(fault_dir)/input_budget/status || echo $$? > $(fault_dir)/input_budget/status ) &) \
 	wait
-	cat $(fault_dir)/short_period/summary.txt $(fault_dir)/no_parasitics/summary.txt
+	cat $(fault_dir)/short_period/summary.txt $(fault_dir)/no_parasitics/summary.txt \
+	  $(if $(partition_inputs),$(fault_dir)/input_budget/summary.txt)
 	test "$$(cat $(fault_dir)/short_period/status)" = 1
 	grep -q " FAIL " $(fault_dir)/short_period/summary.txt
 	test "$$(cat $(fault_dir)/no_parasitics/status)" = 2
 	grep -q "drivers without parasitics:.* $(fault_instance) [0-9]" $(fault_dir)/no_parasitics/summary.txt
-	@echo "flat timing fails on the short period and on the missing parasitics, as it must"
+	$(if $(partition_inputs),test "$$(cat $(fault_dir)/input_budget/status)" = 1)
+	$(if $(partition_inputs),grep -qE " [1-9][0-9]* under the 60.0 ps budget.* FAIL$$" $(fault_dir)/input_budget/summary.txt)
+	@echo "flat timing fails on the short period, the missing parasitics$(if $(partition_inputs), and the 60 ps input budget), as it must"
 
 # ============================================================================
 # Final layout checks

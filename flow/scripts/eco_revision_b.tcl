@@ -565,8 +565,10 @@ foreach flop $new_flops {
   puts "eco: [$flop getName] on [$best getName]"
 }
 
-# The new flops form one segment ahead of the nearest existing scan flop,
-# ordered by x, and take that flop's scan enable.
+# The new flops form one segment ahead of the nearest existing scan flop
+# on the register tree, ordered by x, and take that flop's scan enable.
+# The chains are grouped by clock net, so an anchor on the register tree
+# keeps the new links within the new flops' own subtree.
 set ordered [lsort -command {apply {{a b} {
   expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}
 }}} $new_flops]
@@ -575,13 +577,17 @@ set anchor "NULL"
 set best_distance 1e12
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]] || [lsearch -exact $new_flops $inst] >= 0} continue
-  if {[[$inst findITerm CLK] getNet] eq "NULL"} continue
+  set clock_net [[$inst findITerm CLK] getNet]
+  if {$clock_net eq "NULL" || ![string match clknet_leaf_*_regs [$clock_net getName]]} continue
   lassign [$inst getLocation] inst_x inst_y
   set distance [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
   if {$distance < $best_distance} {
     set anchor $inst
     set best_distance $distance
   }
+}
+if {$anchor eq "NULL"} {
+  error "eco: no scan flop on the register tree to anchor the new flops"
 }
 set chain_in [[$anchor findITerm SI] getNet]
 set scan_enable [[$anchor findITerm SE] getNet]
