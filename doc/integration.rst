@@ -144,9 +144,8 @@ source latency on the clock, and at a partition the data inputs at their
 transition budget of 250 ps on late paths and 10 ps on early ones. ``make
 top-view-match`` runs the comparison for the top, and ``make
 revision-b-top-view-match`` and ``make revision-b-scorer-view-match`` for
-revision B's top and scorer. On the
-release run's top layout (run 59, equal to run 53's) with the views that
-``make handoff`` writes, and on revision B's (run 60), the views match
+revision B's top and scorer. On the top layout of ``make handoff`` on
+commit ``52fb130`` (run 72) with the views that it writes, the views match
 the layout within 0.01 ps at setup on every port and at hold on every
 input, and read 7 to 14 ps less setup slack than the layout on outputs.
 Against the layout timed with the sign-off derates, the views read more
@@ -155,46 +154,52 @@ slack than the layout by the worst amounts listed below.
 ======= =========== =========== ============ ============
 Corner  Input setup Input hold  Output setup Output hold
 ======= =========== =========== ============ ============
-SS      57.8 ps     55.3 ps     51.5 ps      398.0 ps
-FF      35.8 ps     35.4 ps     35.2 ps      237.9 ps
-TT      42.8 ps     42.5 ps     41.2 ps      298.4 ps
+SS      56.2 ps     54.9 ps     52.8 ps      416.2 ps
+FF      35.2 ps     34.9 ps     35.5 ps      252.5 ps
+TT      42.1 ps     42.0 ps     41.9 ps      312.5 ps
 ======= =========== =========== ============ ============
 
-``make top-view-match`` gave the same figures on the top layout of ``make
-handoff`` on commit ``688a29d``, on this machine.
+Release 1.0's top layout (runs 59 and 60) read 57.8, 55.3, 51.5 and 398.0
+ps at SS in the same comparison.
 
 A chip that times the block on its views adds its own on-chip variation
 margin at the ports. Each output's arc follows its latest path, so the
-view's earliest clock-to-output stands up to 351 ps after the layout's at
-SS, on ``query_ready``, whose earliest path is short. Hold at chip
+view's earliest clock-to-output stands up to 371 ps after the layout's at
+SS in run 72, on ``query_ready``, whose earliest path is short. Hold at chip
 registers fed by the block's outputs is therefore timed flat.
 
 The partitions' views were compared with their layouts in the same way,
-on the layouts of ``make handoff`` on commit ``e9755d6``, on this machine.
-Both pass at every corner. Without derates each view matches its layout
-within 0.01 ps at setup and hold on every input, and reads less setup
-slack than the layout on every output. The sign-off derates are 5% on
-every cell and net and 10% on the macros. Output hold is measured only,
-since each output's arc follows its latest path. The worst gaps of each
-view over its layout are listed below, where a negative gap is a view that
-reads less slack than the layout.
+on the layouts of ``make handoff`` on commit ``52fb130`` (runs 70 and 71),
+on this machine. Both pass at every corner. Without derates each view
+matches its layout within 0.01 ps at setup on every input and at hold on
+the scan inputs, and reads less setup slack than the layout on every
+output. Its hold arcs on the data inputs carry the minimum delay budget
+of section 3, so there it reads less hold slack than the layout timed
+from a zero input delay. The sign-off derates are 5% on every cell and net
+and 10% on the macros. Output hold is measured only, since each output's
+arc follows its latest path. The worst gaps of each view over its layout
+are listed below, where a negative gap is a view that reads less slack
+than the layout.
 
 ============ ====== ======== =========== =========== ============ ============
 Level        Corner Derates  Input setup Input hold  Output setup Output hold
 ============ ====== ======== =========== =========== ============ ============
-attn_slice   SS     none     0.0 ps      0.0 ps      -13.9 ps     33.0 ps
-attn_slice   FF     none     0.0 ps      0.0 ps      -7.0 ps      16.1 ps
-attn_slice   TT     none     0.0 ps      0.0 ps      -9.6 ps      22.1 ps
-attn_slice   SS     sign-off 29.9 ps     27.7 ps     12.5 ps      58.3 ps
-attn_slice   FF     sign-off 17.5 ps     16.0 ps     9.1 ps       31.6 ps
-attn_slice   TT     sign-off 22.1 ps     20.1 ps     10.3 ps      41.1 ps
-attn_scorer  SS     none     0.0 ps      0.0 ps      -13.9 ps     34.8 ps
-attn_scorer  FF     none     0.0 ps      0.0 ps      -7.1 ps      18.4 ps
-attn_scorer  TT     none     0.0 ps      0.0 ps      -9.6 ps      24.4 ps
-attn_scorer  SS     sign-off 33.6 ps     29.9 ps     22.3 ps      69.2 ps
-attn_scorer  FF     sign-off 20.8 ps     17.9 ps     13.9 ps      37.7 ps
-attn_scorer  TT     sign-off 25.7 ps     22.2 ps     16.9 ps      49.2 ps
+attn_slice   SS     none     0.0 ps      0.0 ps      -13.8 ps     41.2 ps
+attn_slice   FF     none     0.0 ps      0.0 ps      -7.0 ps      22.2 ps
+attn_slice   TT     none     0.0 ps      0.0 ps      -9.6 ps      29.3 ps
+attn_slice   SS     sign-off 27.0 ps     22.0 ps     11.4 ps      64.3 ps
+attn_slice   FF     sign-off 16.4 ps     13.2 ps     7.9 ps       35.5 ps
+attn_slice   TT     sign-off 20.6 ps     16.4 ps     9.1 ps       46.3 ps
+attn_scorer  SS     none     0.0 ps      0.0 ps      -13.9 ps     36.8 ps
+attn_scorer  FF     none     0.0 ps      0.0 ps      -7.1 ps      17.5 ps
+attn_scorer  TT     none     0.0 ps      0.0 ps      -9.6 ps      24.5 ps
+attn_scorer  SS     sign-off 32.5 ps     28.5 ps     21.7 ps      69.9 ps
+attn_scorer  FF     sign-off 19.7 ps     17.0 ps     13.4 ps      36.3 ps
+attn_scorer  TT     sign-off 24.7 ps     21.0 ps     16.4 ps      48.5 ps
 ============ ====== ======== =========== =========== ============ ============
+
+The widest input hold gaps lie on the scan inputs, which keep a minimum
+delay of 0 and whose arcs are not raised.
 
 6 Scan
 ======
