@@ -102,7 +102,10 @@ hold cells and the tree give.
 The runs of the recovery are listed below. Runs 64 to 66 were stopped or
 cut short once their figures were read, and runs 67 and 68 are the
 partitions of commit ``e598af1`` on branch ``recovery``, built to their
-hand-off views with ``make handoff``.
+hand-off views with ``make handoff``. Runs 70 to 74 are commit ``52fb130``
+on ``main``, which adds the minimum delay budget, built with ``make
+handoff`` at every level, ``make revision-b-scorer`` and ``make
+revision-b-top``.
 
 === ============ ===================================== ========= ====================================
 Run Level        Change                                Stage     Outcome
@@ -117,6 +120,11 @@ Run Level        Change                                Stage     Outcome
 67  attn_slice   run 64, BUFx8 leaves, no dummy loads  hand-off  4,745.80 um2, 7.309 mW
 68  attn_scorer  run 66, BUFx8 leaves, no dummy loads  hand-off  8,251.83 um2, 6.984 mW
 69  bermejo_attn on the views of runs 67 and 68          eco       3,549.09 um2, +26.6 ps, +5.0 ps FF
+70  attn_slice   run 67 with the minimum delay budget  hand-off  4,717.68 um2, 7.264 mW, sign-off pass
+71  attn_scorer  run 68 with the minimum delay budget  hand-off  8,228.46 um2, 6.975 mW, sign-off pass
+72  bermejo_attn on the views of runs 70 and 71          hand-off  3,588.52 um2, +39.9 ps, +6.1 ps FF
+73  attn_scorer  revision B's ECO on run 71            hand-off  64 instances added or moved
+74  bermejo_attn revision B, run 72 with run 73        views     stream and views only
 === ============ ===================================== ========= ====================================
 
 3 Hold cells by cause
@@ -136,6 +144,8 @@ Run Level        Hold cells Cell area    Setup, SS  Change
 65  attn_scorer  3,097      8,416.54     +2.9 ps    chains
 66  attn_scorer  1,577      8,264.12     +5.0 ps    and the macro clocks
 68  attn_scorer  1,764      8,230.85     +3.8 ps    and the tree's leaves
+70  attn_slice   674        4,714.30     +11.5 ps   and the input budget
+71  attn_scorer  1,499      8,211.09     +3.8 ps    and the input budget
 === ============ ========== ============ ========== =====================
 
 Scan links. Stitched by location, most scan links that needed hold cells
@@ -165,52 +175,79 @@ latency buffers would clock the macros earlier and is not yet run. The
 macros' 218 ps clock-to-output keeps hold at the registers that read
 them.
 
-Partition inputs. The inputs' zero minimum delay still stands in runs 67
-and 68. Run 67's final layout holds 712 cells on input ports, with a median
-path of 24.6 ps and a median need of 27.0 ps more at FF. A minimum delay
-budget of 30 ps is now given in the specification, section 4.5, derived
-from run 63's flat timing at FF (earliest arrival 14.3 ps over the 1,621
-partition data inputs, 56 of them under 30 ps). The partitions' constraints
-and sign-off configurations do not use it yet, and no run has been made
-with it. The design review's DR-20 to DR-28 read it against the
-specification before its runs, and section 4.5 now follows them. Above all,
-a timing view takes no port delay, so the views step must raise the inputs'
-hold arcs to the budget before the top can pad to it (DR-20).
+Partition inputs. Runs 67 and 68 kept the zero minimum delay on the
+partitions' inputs, and run 67's final layout held 712 cells on input
+ports, with a median path of 24.6 ps and a median need of 27.0 ps more at
+FF. The specification, section 4.5, now gives each partition data input a
+minimum delay budget of 30 ps, derived from run 63's flat timing at FF
+(earliest arrival 14.3 ps over the 1,621 partition data inputs, 56 of them
+under 30 ps). The design review's DR-20 to DR-28 read it against the
+specification before its runs, and section 4.5 follows them. The budget
+is applied as listed below.
 
-Run 67's final hold cells at FF by class, from ``make hold-classes``, are
-listed below against release 1.0's (runs/closure.rst, section 10).
+* The partitions' constraints set a minimum input delay of 30 ps on every
+  data input in both modes, and 0 on ``scan_in`` and ``scan_en``.
+* The sign-off configurations of the slice and of both scorer revisions
+  hold the data inputs to the 30 ps budget and the scan ports to 0.
+* The views step raises each data input's hold arc to the mean register
+  clock arrival from the clock pin, without derates, plus 20 ps
+  (flow/scripts/views.tcl). On run 70 that is 193.33 ps at FF, 230.54 ps
+  at TT and 294.34 ps at SS on all 332 data inputs, and on run 71 246.52,
+  302.26 and 399.87 ps on all 293.
+* Flat timing compares every partition data input's earliest rising and
+  falling arrival with the budget in each session, and fails below it at
+  FF and SS. On run 63's layouts it fails at FF on 56 pins (earliest
+  14.0 ps, slice 2's ``wr_data[50]``) and passes in shift mode at SS
+  (earliest 52.5 ps), and its fault run, at a budget of 60 ps on run 63,
+  fails on 379 pins at FF.
 
-================================= ============ ======== ===========
-Class                             Release 1.0  Run 67   Crossing,
-                                                        run 67
-================================= ============ ======== ===========
-Input ports to registers          1,649        712      0
-Scan shift links                  853          173      5
-Registers to SRAM inputs          214          137      0
-Register to register, functional  35           20       20
-Scan enable                       11           15       0
-Scan chain ports                  34           10       0
-Total                             2,796        1,067
-================================= ============ ======== ===========
+With the budget, run 70's slice holds 332 cells on input ports, one on
+each data input, as DR-28 estimated, against 712 in run 67, and run 71's
+scorer 279 against 541 (estimate 295). The top pays for them with the
+views' raised arcs. Run 72 took 2,297 hold cells at the tree stage against
+1,694 in run 69, and 2,568 in its final layout against 1,859, for
+3,588.52 um2 of cells against the goal of 3,630 um2 (release 1.0: 3,559.28
+um2 and 2,218). Its sign-off times the partitions' inputs with the top's
+own derates on both the data and the clock branch, so it pads well above
+the 56 pins that flat timing found under 30 ps.
+
+Runs 67 and 70's final hold cells at FF by class, from ``make
+hold-classes``, are listed below against release 1.0's (runs/closure.rst,
+section 10).
+
+================================= ============ ======== ======== ===========
+Class                             Release 1.0  Run 67   Run 70   Crossing,
+                                                                 run 70
+================================= ============ ======== ======== ===========
+Input ports to registers          1,649        712      332      0
+Scan shift links                  853          173      173      5
+Registers to SRAM inputs          214          137      137      0
+Register to register, functional  35           20       20       20
+Scan enable                       11           15       15       0
+Scan chain ports                  34           10       10       0
+Total                             2,796        1,067    687
+================================= ============ ======== ======== ===========
 
 Of run 67's cells, 670 are HB4xp67 delay cells and 397 BUFx2, 97.3 um2 in
-all against 203.8 um2. Run 68's final hold cells at FF by class are listed
-below against release 1.0's.
+all against 203.8 um2, and of run 70's, 670 and 17, 69.6 um2. The scorer's
+final hold cells at FF by class are listed below against release 1.0's.
 
-================================= ============ ======== ===========
-Class                             Release 1.0  Run 68   Crossing,
-                                                        run 68
-================================= ============ ======== ===========
-Registers to SRAM inputs          1,926        798      798
-Input ports to registers          550          541      0
-Scan shift links                  1,610        387      30
-Scan enable                       13           24       0
-Scan chain ports                  11           11       0
-Register to register, functional  11           10       9
-Total                             4,121        1,771
-================================= ============ ======== ===========
+================================= ============ ======== ======== ===========
+Class                             Release 1.0  Run 68   Run 71   Crossing,
+                                                                 run 71
+================================= ============ ======== ======== ===========
+Registers to SRAM inputs          1,926        798      796      796
+Input ports to registers          550          541      279      0
+Scan shift links                  1,610        387      390      30
+Scan enable                       13           24       22       0
+Scan chain ports                  11           11       11       0
+Register to register, functional  11           10       10       9
+Total                             4,121        1,771    1,508
+================================= ============ ======== ======== ===========
 
-Run 68's hold cells take 172.7 um2 against 412.6 um2. ``make scan-shift``
+Run 68's hold cells take 172.7 um2 against 412.6 um2, and run 71's 153.2
+um2. None of run 71's 796 cells on the write data is needed at FF: with
+them taken out, no path would fail, and the median slack is +11.9 ps. ``make scan-shift``
 passes every chain of both partitions' final netlists, runs 67 and 68.
 
 4 Sizing and clock power
@@ -264,82 +301,107 @@ power against 7.90, and the scorer 8,251.83 um2 against 8,375 and
 ==========
 
 The outlines stay. The placed utilization, before the tree and hold
-repair, is 55.5% in run 67 and 49.7% in run 68, as in release 1.0,
+repair, is 55.5% in runs 67 and 70 and 49.7% in runs 68 and 71, as in
+release 1.0,
 against the specification's 56% and 48%, since the hold cells and the
 tree's cells that the recovery removes come after placement. The final
 utilization falls, the slice's from 58.2% to 56.5%.
 
-6 Sign-off of runs 67 and 68
-============================
+6 Sign-off and the before-and-after table
+=========================================
 
 The sign-off command ran on the final layouts of runs 67 and 68 without
-``--record`` (``signoff run signoff/LEVEL.toml``). Every check passed on
-both, the goals among them, except ``record``, which compares the figures
-with runs/signoff.csv and found release 1.0's there: the cell area, the
-wire length and the new logic power figure differ. ``make signoff`` with
-``--record`` has not been run on them. The partitions' figures of release
-1.0 against runs 67 and 68 are listed below, the slack from the sign-off
-runs and the clock slew from ``corner_figures.tcl`` at SS and TT.
+``--record``. Every check passed on both, the goals among them, except
+``record``, which found release 1.0's figures in runs/signoff.csv.
 
-============================ ============ ========= ============ =========
-Figure                       Slice, 1.0   Run 67    Scorer, 1.0  Run 68
-============================ ============ ========= ============ =========
-Cell area (um2)              4,882.24     4,745.80  8,543.97     8,251.83
-Hold cells                   2,796        1,067     4,121        1,771
-Clock tree cells             500          359       1,013        693
-Logic power (mW)             8.142        7.309     7.534        6.984
-Clock power (mW)             2.52         1.92      2.81         2.33
-Sequential power (mW)        2.30         2.30      2.62         2.61
-Combinational power (mW)     3.32         3.09      2.11         2.04
-Setup slack, SS (ps)         +2.96        +15.27    +3.29        +3.04
-Hold slack (ps)              +6.11        +6.33     +4.53        +7.26
-Clock slew, SS (ps)          33.7         38.8      65.8         57.2
-Clock slew, TT (ps)          29.4         27.0      57.8         43.9
-Die area (um2)               19,688.2     19,688.2  22,465.7     22,465.7
-============================ ============ ========= ============ =========
+On commit ``52fb130`` it ran with ``--record`` on every level of both
+revisions, each in its own folder under ``build/signoff`` as ``make
+signoff`` runs it (``signoff run signoff/LEVEL.toml -j 4 --record``), and
+wrote runs/signoff.csv. The slice (run 70), the scorer (run 71) and
+revision B's scorer (run 73) gave SIGNOFF PASS with the goals. Revision
+B's first run failed its goals check only because signoff/pending still
+held its two goal rows, which nothing failed under. With the rows removed
+it passed. The top (run 72) and revision B's top (run 74) gave SIGNOFF PASS
+with 29 checks each, +39.87 ps of setup and +6.06 ps of hold, and 3,588.52
+um2 of cells against the goal of 3,630 um2. Every own check of ``make
+signoff`` passed on these layouts, each run alone by ``make``, fault runs
+included. ``make signoff`` as one target and the release run of a clean
+checkout were not run.
 
-The scorer's clock pins now meet the 60 ps limit at SS as well. Its worst
-slew lies on ``u_read/code_min[138]``, a summary read register, and one
-leaf of 76.2 um was split in run 68, which cost one BUFx8. The tree as a
-whole has 320 cells fewer than release 1.0's and draws 0.47 mW less, since
-its leaves are BUFx8 and it has no dummy loads. The sign-off command's
-clock power groups count the clock nets' switching as well, so they read
-higher than the tree cells' own figures of section 4.
+Release 1.0 against release 1.1 is listed below for every level. The
+cell areas, hold cells and tree cells come from ``make power-area-split``
+(release 1.0 on runs 61 to 63), the power groups from the sign-off
+command's power check (the top's own cells, with the partitions counted
+apart), the sign-off slack from runs/signoff.csv, the slack at SS and FF
+from the eco stage's extracted timing, and the clock slew from ``make
+corner-figures``.
 
-The final layouts of runs 67 and 68 are runs/pictures/attn_slice_run67_final.png
-and runs/pictures/attn_scorer_run68_final.png.
+=========================== ========= ========= ========= ========= ========= =========
+Figure                      Slice 1.0 Slice 1.1 Scorer    Scorer    Top 1.0   Top 1.1
+                                                1.0       1.1
+=========================== ========= ========= ========= ========= ========= =========
+Run                         61        70        62        71        63        72
+Cell area (um2)             4,882.24  4,717.68  8,543.97  8,228.46  3,559.28  3,588.52
+Hold cells                  2,796     687       4,121     1,508     2,218     2,568
+Clock tree cells            500       359       1,013     693       921       902
+Logic power (mW)            8.142     7.264     7.534     6.975     8.278     8.107
+Clock power (mW)            2.52      1.92      2.81      2.33      2.93      2.79
+Sequential power (mW)       2.30      2.30      2.62      2.62      1.76      1.75
+Combinational power (mW)    3.32      3.05      2.11      2.03      3.58      3.57
+Setup slack, sign-off (ps)  +2.96     +11.76    +3.29     +3.72     +40.73    +39.87
+Hold slack, sign-off (ps)   +6.11     +7.39     +4.53     +6.90     +2.00     +6.06
+Setup slack, SS (ps)        +3.0      +11.8     +3.3      +3.7      +40.7     +39.9
+Setup slack, FF (ps)        +226.7    +211.3    +157.7    +182.1    +205.5    +223.2
+Hold slack, FF (ps)         +6.1      +7.4      +6.1      +6.9      +2.4      +6.1
+Hold slack, SS (ps)         +12.6     +20.7     +24.5     +16.8     +6.5      +7.4
+Clock slew, SS (ps)         33.7      39.1      65.8      55.5      38.2      45.2
+Die area (um2)              19,688.2  19,688.2  22,465.7  22,465.7  123,861   123,861
+=========================== ========= ========= ========= ========= ========= =========
+
+Over the whole block, with four slices, release 1.1 holds 6,824 hold
+cells against 17,523 and 30,687.70 um2 of cells against 31,632.21 um2.
+The top's own cells grew by 29.24 um2 (0.8%), within the goal of 3,630
+um2, since it now pads the partitions' inputs to their budget. Revision
+B's scorer (run 73) holds 8,241.77 um2 against 8,558.46 um2 in release
+1.0, with 7.007 mW of logic power, and its ECO added or moved 64
+instances against 69.
+
+Flat timing on runs 70 to 72 (``make flat-timing``) reads +7.8 ps of setup
+at SS and +6.1 ps of hold at FF, and the earliest partition data input
+arrival is 43.9 ps at FF (the scorer's ``sum_block[3]``) and 89.1 ps at SS,
+so no input lies under the budget. On revision B's layouts (``make
+revision-b-flat-timing``) the figures are +4.9 ps, +6.1 ps, 43.2 ps and
+88.0 ps. The scorer's threshold loop is single-cycle with +8.2 ps at SS
+in revision A and +7.3 ps in revision B (``make revision-b-loop-timing``).
+
+The scorer's clock pins meet the 60 ps limit at SS as well, at 55.5 ps on
+``u_read/code_min[138]``, a summary read register, where one leaf of 76.2
+um was split in run 68 for one BUFx8. The tree has 320 cells fewer than
+release 1.0's and draws 0.47 mW less, since its leaves are BUFx8 and it
+has no dummy loads. The sign-off command's clock power groups count the
+clock nets' switching as well, so they read higher than the tree cells'
+own figures of section 4.
+
+The final layouts are runs/pictures/attn_slice_run70_final.png,
+runs/pictures/attn_scorer_run71_final.png and
+runs/pictures/bermejo_attn_run72_final.png, and those of runs 67 and 68
+runs/pictures/attn_slice_run67_final.png and
+runs/pictures/attn_scorer_run68_final.png.
 
 7 Still open
 ============
 
 The items below remain before release 1.1.
 
-* The partitions' minimum delay budget of the specification, section 4.5,
-  in their constraints, sign-off configurations and views, with the
-  arrival check and its fault run (design review, DR-20 to DR-28), and the
-  partitions and the top built again on it.
+* ``make signoff RELEASE=1`` on a clean checkout of the commit that holds
+  these figures, which makes the release.
 * The scorer's macro clock buffers fed from above the tree's latency
-  buffers, so that the macros clock ahead of their write registers and the
-  798 write data hold cells of run 68 go.
-* The top built on the views of runs 67 and 68, its sign-off and flat
-  timing, and its cell area against the goal of 3,630 um2. Run 69 built
-  it to routing, with 1,694 hold cells at the tree stage against 2,142 in
-  release 1.0, and +19.1 ps of setup at SS and -7.8 ps of hold at FF on
-  the routed wires. Its eco stage stopped in the first round's setup
-  repair on GRT-0703, a pin with no route segment, in a move sequence that
-  removes buffers and clones gates. With those moves left out of the top's
-  setup repair, as the eco stage now has it, the stage ran again on the
-  same routed database in one round. It ended with +26.6 ps of setup at
-  SS, +5.0 ps of hold at FF, no router violation, 30.2 ps of port register
-  spread at SS and 3,549.09 um2 of cells, 1,859 of them hold cells, against
-  3,559.28 um2 and 2,218 in release 1.0. That rerun was made outside
-  ``make``, so its stamp is missing, and the top's finish stage, sign-off
-  and flat timing on it have not been run.
-* Revision B's ECO on the new scorer, within 300 instances. Its new flops
-  join the scan chain ahead of the nearest scan flop whatever its clock, so
-  with the chains grouped by clock net that link may cross subtrees and
-  take hold cells.
-* The top's figures after the recovery, and with them the
-  before-and-after table of every level.
-* ``make signoff`` with ``--record`` on ``main``, and the release run of a
-  clean checkout.
+  buffers, which was not run. Run 71's 796 write data hold cells would not
+  be needed at FF (none of their paths fails without them), and the tree
+  stage's 10 ps margin on its placement estimates takes them. They hold
+  81.2 um2 and draw 0.01 mW, and the goals are met without them.
+* The top pads the partitions' inputs with its own derates on both the
+  data and the clock branch, so flat timing finds the earliest input 13.9
+  ps over the budget at FF. A top cell on a broadcast net serving four
+  slices was not sought apart.
+* The eco stage's later rounds route the first round's nets again.

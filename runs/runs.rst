@@ -95,4 +95,9 @@ No Level        Change                     Stage     WNS (ps) TNS (ns) Hold    D
 68 attn_scorer  BUFx8 leaves, no dummy     finish    +3.0     0.0      +7.3 FF 0   0        8,252      recovery
                 loads
 69 bermejo_attn views of runs 67 and 68    eco       +26.6    0.0      +5.0 FF 0   0        3,549      recovery
+70 attn_slice   minimum delay budget       sign-off  +11.8    0.0      +7.4 FF 0   0        4,718      recovery
+71 attn_scorer  minimum delay budget       sign-off  +3.7     0.0      +6.9 FF 0   0        8,228      recovery
+72 bermejo_attn views of runs 70 and 71    sign-off  +39.9    0.0      +6.1 FF 0   0        3,589      recovery
+73 attn_scorer  revision B ECO on run 71   sign-off  +2.8     0.0      +6.4 FF 0   --       8,242      recovery
+74 bermejo_attn revision B views, run 72   sign-off  +39.9    0.0      +6.1 FF 0   --       3,589      recovery
 == ============ ========================== ========= ======== ======== ======= === ======== ========== ============================
