@@ -376,8 +376,8 @@ in revision A and +7.3 ps in revision B (``make revision-b-loop-timing``).
 
 The scorer's clock pins meet the 60 ps limit at SS as well, at 55.5 ps on
 ``u_read/code_min[138]``, a summary read register, where one leaf of 76.2
-um was split in run 68 for one BUFx8. The tree has 320 cells fewer than
-release 1.0's and draws 0.47 mW less, since its leaves are BUFx8 and it
+um was split in run 68 for one BUFx8. Run 71's tree has 320 cells fewer than
+release 1.0's and draws 0.46 mW less (2.134 against 2.596 mW), since its leaves are BUFx8 and it
 has no dummy loads. The sign-off command's clock power groups count the
 clock nets' switching as well, so they read higher than the tree cells'
 own figures of section 4.
