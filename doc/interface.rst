@@ -64,7 +64,7 @@ A query is five beats. The beat layout is given below.
 Beat  Bits          Contents
 ===== ============= ==========================================================
 0..3  8j+7 : 8j     Query element 16 x beat + j, INT8, j = 0 to 15
-4     15 : 0        Scale, BF16
+4     15 : 0        Scale, BF16, sign bit 0 when skipping is enabled
 4     26 : 16       Window length L in tokens, 1 to 1,024
 4     33 : 27       Newest block N1
 4     40 : 34       Second newest block N2
@@ -81,12 +81,17 @@ A number at or above ``ceil(L/8)`` lies outside the window and names no
 block. In a window of one block N1 is 0 and N2 lies outside the window. The
 loader checks neither number, so neither drops a query.
 
+The scorer's bounds are those of the raw dot product s (the specification,
+section 2.3). With skipping enabled the scale's sign bit must be 0, and a
+negative scale is applied by negating the query elements.
+
 ``query_last`` must be high on beat 4 and low on beats 0 to 3. The loader
 counts beats from the first beat after reset or after the last beat that
 carried ``query_last``. A query is dropped whole, with no pass and no result,
 when ``query_last`` arrives on a beat other than the fifth, when the fifth
 beat lacks ``query_last`` (beats are then discarded up to and including the
-next beat with ``query_last``), or when L is 0 or above 1,024.
+next beat with ``query_last``), or when L is 0 or above 1,024. After the
+fifth beat of a query that is dropped, ``query_ready`` is low for one cycle.
 
 A well-formed query is held in the staging register. ``query_ready`` is low
 from the cycle after its fifth beat is accepted until the staged query has
@@ -117,8 +122,10 @@ including the next beat with ``refill_tlast``. The block is invalid from the
 acceptance of the first beat and becomes valid only when the summary of a
 well-formed packet for it has been written in the scorer.
 
-``refill_tready`` is a registered output. At a first beat it rises no
-earlier than two cycles after the beat is presented, because the top samples
+``refill_tready`` is a registered output. At a first beat it rises two
+cycles after the beat is presented, but not before cycle s + 10 after a pass
+start decision in cycle s, nor before the third cycle after the cycle at
+whose end the bank's ``bnk_busy`` falls. The two cycles let the top sample
 ``refill_tdest`` before it decides. Within a packet it stays high, except at
 beat 31 while the top's summary slot is occupied. It is low while the core is
 in reset.
@@ -129,8 +136,8 @@ in reset.
 A result is four beats. Beat i holds the 16 results of slice i, global
 dimension 16i + j in bits 16j+15 : 16j as BF16, and ``result_last`` is high
 on beat 3. ``result_data`` and ``result_last`` hold their values while
-``result_valid`` is low or ``result_ready`` is low. ``result_valid`` is low
-while the core is in reset.
+``result_valid`` is low or ``result_ready`` is low. A core reset may change
+them. ``result_valid`` is low while the core is in reset.
 
 2.5 Configuration ring
 ----------------------
@@ -291,10 +298,16 @@ summary is pending                                    pending, so the valid bloc
 A staged query waits while refill packets follow      Once a pass could start but for an open packet or pending summary,
 one another                                           ``refill_tready`` stays low at the next first beat until the pass
                                                       has started.
+Refill first beat while a staged query could start    A first beat whose ``refill_tready`` is already high is taken, and the
+                                                      pass starts after its packet and summary. On an idle unit a first
+                                                      beat presented no later than the cycle in which query beat 4 is
+                                                      accepted is therefore written before that query's pass, and one
+                                                      presented later waits for the pass start and the 10 cycles after
+                                                      its decision.
 Refill first beat in the cycles after a pass start    Every bank counts as busy for 10 cycles from the pass start
                                                       decision, until the scorer's flags for the pass are seen.
 Refill packet into a bank that the pass still has to  The packet waits at its first beat until the bank's ``bnk_busy``
-scan or read                                          falls, 16 cycles after its last token was issued.
+scan or read                                          falls (the specification, section 2.5).
 Refill packet into a bank outside the window or       Accepted during the pass. Its block is invalid from the first beat.
 already finished
 Summary write while the scan reads the summary        The scan has priority. The summary waits in the scorer's buffer

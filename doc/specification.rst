@@ -13,10 +13,11 @@ Bermejo-ATTN specification
 Bermejo-ATTN computes one decode step of block-sparse attention for one KV
 head. A query of 64 INT8 elements is scored against a window of up to 1,024
 cached tokens, held as 128 blocks of 8 tokens. A block scorer bounds every
-block from 4-bit per-dimension key summaries and drops the blocks that cannot
-matter. The surviving tokens are streamed, one per cycle, through four KV
-slices that each hold 16 of the 64 dimensions. The top level adds the four
-partial scores, runs the online softmax and returns 64 BF16 results.
+block from 4-bit per-dimension key summaries and skips the blocks whose upper
+bound lies below the threshold. The surviving tokens are streamed, one per
+cycle, through four KV slices that each hold 16 of the 64 dimensions. The top
+level adds the four partial scores, runs the online softmax and returns 64
+BF16 results.
 
 The design has three levels, listed below. Each level's planned cells are
 its synthesized cells in release 1.0, and the first estimates stand beside
@@ -99,6 +100,12 @@ enabled, for the pair (A, B) of one cycle::
 With skipping disabled every block that takes part survives and T is not
 used. Survivors enter the queue in block order. The results depend on the
 order of T updates, so the reference model follows this rule exactly.
+
+The bounds are those of the raw dot product s (section 2.4). With skipping
+enabled the scale's sign bit g must be 0, and a negative scale is applied by
+negating the query elements. A skipped block's scores lie more than m below
+those of an earlier block, so with a positive scale its weights lie below
+``2^(-m * scale)`` of that block's largest, and m is chosen for the scale.
 
 2.4 Softmax arithmetic
 ----------------------
@@ -350,6 +357,10 @@ ring_clk    10 ns, asynchronous   300 ps setup, 10 ps hold  Configuration ring
 Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF, with 5%
 on-chip variation. In shift mode both clocks run at 10 ns.
 
+``ring_clk`` may stop once a configuration has arrived. The core keeps it,
+and after a core reset no pass starts until ``ring_clk`` runs again and the
+reload of section 3.2 has arrived.
+
 3.2 Resets
 ----------
 
@@ -361,7 +372,9 @@ partition's input register, and the top's own logic takes it after two
 registers as well, so that every level leaves reset in the same cycle.
 ``query_ready``, ``refill_tready`` and ``result_valid`` are forced low by the
 synchronizer's output, so that no port accepts or offers a transfer while the
-logic behind it is in reset.
+logic behind it is in reset. Counting the rising edges of ``core_clk`` after
+``core_rst_n`` rises, ``query_ready`` can first be high in cycle 5, and
+``refill_tready``, at a first beat held through the reset, in cycle 6.
 
 A core reset alone aborts the pass, empties the queue, marks every block
 invalid, drops the staged query, an open packet and a pending summary, and
@@ -396,7 +409,13 @@ request rises until the acknowledge is seen, which bounds its crossing to one
 core period.
 
 The core applies the pending register at each pass start and sends the
-applied copy to the scorer on ``cfg_``.
+applied copy to the scorer on ``cfg_``. A pass whose start decision comes 9
+or more ``ring_clk`` periods after the ``ring_clk`` edge that takes a
+``ring_update``, or after the ring reset synchronizer releases, applies that
+configuration. An update during a transfer waits about seven ring edges,
+until the acknowledge has been seen high and then low. The shadow load, the
+request and the core's two synchronizer stages follow, at most about 8.4
+periods in all.
 
 3.4 Modes
 ---------
@@ -419,14 +438,21 @@ register, its summary builder and slot, and its result buffer. Each gate's test 
 4.1 Pass sequence in the top
 ----------------------------
 
-The pass start decision is made in a cycle s in which a query is staged, no
-pass is running, no refill packet is open, the summary slot is empty with the
-credit held, and the configuration has arrived since the last core reset.
-The top applies the pending configuration at the end of cycle s, sends query
-beats 0 to 4 in cycles s + 1 to s + 5 from its output register, and frees
-the staging register at the end of cycle s + 5, so that ``query_ready`` is
-high from cycle s + 6. A pass runs until its last result beat has been
-taken.
+The pass start decision is made in the first cycle s in which a query is
+staged, no pass is running, no refill packet is open, the summary slot is
+empty with the credit held, the configuration has arrived since the last core
+reset, and ``refill_tready`` is not high at a first beat. The top applies
+the pending configuration at the end of cycle s, sends query beats 0 to 4 in
+cycles s + 1 to s + 5 from its output register, and frees the staging
+register at the end of cycle s + 5, so that ``query_ready`` is high from
+cycle s + 6. A pass runs until its last result beat has been taken.
+
+A beat is accepted in cycle a when its valid and ready are high in cycle a.
+A query whose fifth beat is accepted in cycle a is staged from cycle a + 2,
+and a pass whose last result beat is accepted in cycle a has ended in cycle
+a + 1. A well-formed packet whose last beat is accepted in cycle a leaves the
+slot empty with the credit held from cycle a + 12 when the scorer writes its
+summary at once.
 
 4.2 Issue latency
 -----------------
@@ -447,6 +473,10 @@ register in cycle i + 11 and in the slice input register in cycle i + 12,
 when its value row is registered too. The accumulators take it at the end of
 cycle i + 13.
 
+``result_valid`` rises 64 cycles after the cycle in which ``iss_end`` is on
+the scorer's port. The interval does not depend on the sum, since the
+reciprocal is a division of a fixed 27 steps.
+
 4.4 Throughput
 --------------
 
@@ -455,6 +485,10 @@ slices for 8 cycles, so with one survivor in sixteen blocks the scan keeps
 pace with the issue stage. The figure ``slice_feed_pct`` is the key rows read
 over the cycles from the first to the last key read of each pass, in percent,
 averaged over the passes of the workload run, with a goal of at least 98.
+The goal holds for survivors spread evenly, every sixteenth block as in the
+workload run. The scan has no rate to spare at one survivor in sixteen, so
+survivors that cluster leave the slices waiting, and with survivors at random
+places the figure averages about 89.
 
 4.5 Port timing between levels
 -------------------------------
