@@ -125,6 +125,7 @@ include flow/make/latency.mk
 include flow/make/scan.mk
 include flow/make/timing.mk
 include flow/make/revision_b.mk
+include flow/make/signoff.mk
 
 # ============================================================================
 # Checks
@@ -191,46 +192,6 @@ test: bench mutants xcheck latency latency-fault revision-b-test
 # ============================================================================
 # Sign-off
 # ============================================================================
-
-# Both revisions of every level to GDS, the sign-off command on each and
-# the project's own checks. The partitions build side by side. Their
-# sign-off runs and the revision B ECO go while the top builds, and each
-# top's run starts only after its partitions' runs, since its levels check
-# reads their reports. Every step runs even after a failure, so that one
-# run lists every miss, and the target fails at the end.
-own_checks = scan-shift scan-shift-fault xcheck xcheck-netlist flat-timing flat-timing-fault \
-             check-final corner-figures corner-figures-fault latency latency-fault \
-             softmax-equiv softmax-equiv-fault view-match-levels view-match-faults \
-             hold-classes hold-classes-fault power-area-split
-revision_b_checks = revision-b-count-fault revision-b-loop-timing revision-b-loop-timing-fault \
-                    revision-b-flat-timing revision-b-handoff revision-b-top-view-match \
-                    revision-b-scorer-view-match
-
-# RELEASE=1 applies the release bars, which compare the figures with
-# runs/signoff.csv instead of writing them.
-signoff_mode = $(if $(RELEASE),--release,--record)
-signoff_run  = signoff run signoff/$(1).toml -j $(JOBS) $(signoff_mode) --out build/signoff/$(1).full
-
-signoff:
-	mkdir -p build; status=0; start=$$(date +%s); \
-	for level in $(PARTITIONS); do \
-	  $(MAKE) handoff LEVEL=$$level > build/signoff_$$level.log 2>&1 & \
-	done; \
-	for level in $(PARTITIONS); do wait -n || status=1; done; \
-	$(MAKE) handoff LEVEL=bermejo_attn > build/signoff_bermejo_attn.log 2>&1 & top=$$!; \
-	for level in $(PARTITIONS); do $(call signoff_run,$$level) || status=1; done; \
-	$(MAKE) revision-b-scorer revision-b-bench-sources > build/signoff_revision_b.log 2>&1 || status=1; \
-	$(call signoff_run,attn_scorer_revision_b) || status=1; \
-	wait $$top || status=1; \
-	$(MAKE) power-sources || status=1; \
-	$(call signoff_run,bermejo_attn) || status=1; \
-	$(MAKE) revision-b-top >> build/signoff_revision_b.log 2>&1 || status=1; \
-	$(call signoff_run,bermejo_attn_revision_b) || status=1; \
-	for check in $(own_checks) $(revision_b_checks); do \
-	  $(MAKE) $$check || { echo "SIGNOFF SCRIPT FAIL: $$check"; status=1; }; \
-	done; \
-	echo "make signoff wall time $$(( $$(date +%s) - start )) s"; \
-	exit $$status
 
 # Feed points of the top grid under a chip M8 mesh, written into the
 # sign-off configuration from the top's routed database

@@ -3,7 +3,8 @@
 # Scan shift and four-state reset simulations of final netlists
 # ============================================================================
 
-.PHONY: scan-shift scan-shift-level scan-shift-fault xcheck-netlist
+.PHONY: scan-shift scan-shift-level scan-shift-fault xcheck-netlist \
+        revision-b-scan-shift revision-b-xcheck-netlist
 
 SCAN_BUILD  = build/scan
 SCAN_MODELS = $(SCAN_BUILD)/models/cells.v
@@ -14,13 +15,24 @@ scan_netlists_attn_slice   = build/attn_slice/6_final.v
 scan_netlists_attn_scorer  = build/attn_scorer/6_final.v
 scan_netlists_bermejo_attn = build/bermejo_attn/6_final.v build/attn_scorer/6_final.v build/attn_slice/6_final.v
 
+# Revision B's scorer alone, and under revision A's top and slices
+scan_netlists_attn_scorer_revision_b  = build/revision_b/attn_scorer/6_final.v
+scan_netlists_bermejo_attn_revision_b = build/bermejo_attn/6_final.v build/revision_b/attn_scorer/6_final.v \
+                                        build/attn_slice/6_final.v
+
 scan_chains_attn_slice   = 8
 scan_chains_attn_scorer  = 8
 scan_chains_bermejo_attn = 9
+scan_chains_attn_scorer_revision_b  = 8
+scan_chains_bermejo_attn_revision_b = 9
 
 scan_bench_attn_slice   = -DSCAN_LEVEL=attn_slice
 scan_bench_attn_scorer  = -DSCAN_LEVEL=attn_scorer
 scan_bench_bermejo_attn = -DSCAN_TOP
+scan_bench_attn_scorer_revision_b  = -DSCAN_LEVEL=attn_scorer
+scan_bench_bermejo_attn_revision_b = -DSCAN_TOP
+
+revision_b_scan_levels = attn_scorer_revision_b bermejo_attn_revision_b
 
 # Every level, unless LEVEL is given on the command line
 scan_levels = $(if $(filter command line,$(origin LEVEL)),$(LEVEL),$(LEVELS))
@@ -50,13 +62,14 @@ scan-shift: $(SCAN_MODELS)
 SCAN_LEVEL   ?= attn_slice
 scan_netlists = $(scan_netlists_$(SCAN_LEVEL))
 scan_folder   = $(SCAN_BUILD)/$(SCAN_LEVEL)
+scan_module   = $(patsubst %_revision_b,%,$(SCAN_LEVEL))
 
 scan-shift-level: $(SCAN_MODELS)
 	@for netlist in $(scan_netlists); do \
 	  if [ ! -f $$netlist ]; then echo "SCAN FAIL $(SCAN_LEVEL): $$netlist is missing"; exit 1; fi; \
 	done
 	mkdir -p $(scan_folder)
-	tclsh tb/scan/scan_chains.tcl $(SCAN_LEVEL) $(scan_chains_$(SCAN_LEVEL)) $(scan_folder)/chains.txt $(scan_netlists) \
+	tclsh tb/scan/scan_chains.tcl $(scan_module) $(scan_chains_$(SCAN_LEVEL)) $(scan_folder)/chains.txt $(scan_netlists) \
 	  > $(scan_folder)/chains.log || true
 	iverilog -g2012 -o $(scan_folder)/sim -s scan_shift_tb $(scan_bench_$(SCAN_LEVEL)) \
 	  tb/scan/scan_shift_tb.sv $(SCAN_MODELS) $(scan_macros) $(scan_netlists) > $(scan_folder)/build.log 2>&1
@@ -68,6 +81,9 @@ scan-shift-level: $(SCAN_MODELS)
 	@cat $(scan_folder)/time.log
 	grep -q "^SCAN CHAIN PASS: $(scan_chains_$(SCAN_LEVEL)) chains" $(scan_folder)/chains.log
 	grep -q "^SCAN PASS" $(scan_folder)/shift.log
+
+revision-b-scan-shift: $(SCAN_MODELS)
+	$(scan_make) scan-shift scan_levels="$(revision_b_scan_levels)"
 
 # The same check on a slice copy with chain 3 cut must fail at chain 3 alone
 scan_fault_folder = $(SCAN_BUILD)/fault
@@ -89,14 +105,15 @@ scan-shift-fault: $(SCAN_MODELS)
 # ============================================================================
 
 xcheck_netlist_folder = $(SCAN_BUILD)/xcheck
+xcheck_netlists       = $(scan_netlists_bermejo_attn)
 
 xcheck-netlist: $(SCAN_MODELS)
-	@for netlist in $(scan_netlists_bermejo_attn); do \
+	@for netlist in $(xcheck_netlists); do \
 	  if [ ! -f $$netlist ]; then echo "XCHECK FAIL: $$netlist is missing"; exit 1; fi; \
 	done
 	mkdir -p $(xcheck_netlist_folder)
 	iverilog -g2012 -o $(xcheck_netlist_folder)/sim -s attn_reset_xcheck \
-	  tb/attn_reset_xcheck.sv $(SCAN_MODELS) $(scan_macros) $(scan_netlists_bermejo_attn) \
+	  tb/attn_reset_xcheck.sv $(SCAN_MODELS) $(scan_macros) $(xcheck_netlists) \
 	  > $(xcheck_netlist_folder)/build.log 2>&1
 	/usr/bin/time -f "simulation %e s" -o $(xcheck_netlist_folder)/time.log \
 	  vvp -n $(xcheck_netlist_folder)/sim > $(xcheck_netlist_folder)/run.log
@@ -106,3 +123,8 @@ xcheck-netlist: $(SCAN_MODELS)
 	vvp -n $(xcheck_netlist_folder)/sim +skip_core_reset > $(xcheck_netlist_folder)/fault.log
 	grep -q "^XCHECK FAIL" $(xcheck_netlist_folder)/fault.log
 	@echo "four-state check of the netlists fails without the core reset, as it must"
+
+# Revision B's scorer netlist under revision A's top and slices
+revision-b-xcheck-netlist: $(SCAN_MODELS)
+	$(scan_make) xcheck-netlist xcheck_netlists="$(scan_netlists_bermejo_attn_revision_b)" \
+	  xcheck_netlist_folder=$(SCAN_BUILD)/xcheck_revision_b

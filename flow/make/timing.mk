@@ -3,7 +3,7 @@
 # Flat timing and final layout checks
 # ============================================================================
 
-.PHONY: flat-timing flat-timing-fault check-final check-slvt-fault corner-figures corner-figures-fault
+.PHONY: flat-timing flat-timing-fault check-final revision-b-check-final check-slvt-fault corner-figures corner-figures-fault
 
 STA ?= sta
 
@@ -100,6 +100,7 @@ flat-timing-fault:
 # ============================================================================
 
 FINAL_LEVELS ?= $(LEVELS)
+FINAL_ROOT   ?= build
 
 # Each level's final database against the floorplan, scan and SLVT targets
 # Every level is checked, and a missing database counts as a miss.
@@ -108,16 +109,20 @@ check-final:
 	status=0; \
 	for level in $(FINAL_LEVELS); do \
 	  echo "$$level"; \
-	  if [ ! -f build/$$level/6_final.odb ]; then \
-	    echo "MISS build/$$level/6_final.odb does not exist"; \
+	  if [ ! -f $(FINAL_ROOT)/$$level/6_final.odb ]; then \
+	    echo "MISS $(FINAL_ROOT)/$$level/6_final.odb does not exist"; \
 	    status=1; \
 	    continue; \
 	  fi; \
-	  LEVEL=$$level BUILD=build/$$level ODB=build/$$level/6_final.odb \
-	    openroad -exit -no_init flow/checks/placed_checks.tcl > build/reports/final_checks_$$level.log 2>&1 || status=1; \
-	  grep -E "^(MISS|PLACED|utilization|SLVT|chain|scan)" build/reports/final_checks_$$level.log || true; \
+	  LEVEL=$$level BUILD=$(FINAL_ROOT)/$$level ODB=$(FINAL_ROOT)/$$level/6_final.odb \
+	    openroad -exit -no_init flow/checks/placed_checks.tcl > build/reports/final_checks_$$level$(FLAT_TAG).log 2>&1 || status=1; \
+	  grep -E "^(MISS|PLACED|utilization|SLVT|chain|scan)" build/reports/final_checks_$$level$(FLAT_TAG).log || true; \
 	done; \
 	exit $$status
+
+# The revision B scorer's final database. Its top is revision A's layout.
+revision-b-check-final:
+	$(MAKE) check-final FINAL_LEVELS=attn_scorer FINAL_ROOT=build/revision_b FLAT_TAG=_revision_b
 
 # A limit of 0% is below the share of any design with one SLVT cell, so the
 # check must miss it. make check-faults runs this too.
