@@ -488,7 +488,7 @@ averaged over the passes of the workload run, with a goal of at least 98.
 The goal holds for survivors spread evenly, every sixteenth block as in the
 workload run. The scan has no rate to spare at one survivor in sixteen, so
 survivors that cluster leave the slices waiting, and with survivors at random
-places the figure averages about 89.
+places the feed averages about 89%.
 
 4.5 Port timing between levels
 -------------------------------

@@ -100,4 +100,11 @@ No Level        Change                     Stage     WNS (ps) TNS (ns) Hold    D
 72 bermejo_attn views of runs 70 and 71    sign-off  +39.9    0.0      +6.1 FF 0   0        3,589      recovery
 73 attn_scorer  revision B ECO on run 71   sign-off  +2.8     0.0      +6.4 FF 0   --       8,242      recovery
 74 bermejo_attn revision B views, run 72   sign-off  +39.9    0.0      +6.1 FF 0   --       3,589      recovery
+75 attn_slice   clean clone of b83626b     sign-off  +11.8    0.0      +7.4 FF 0   0        4,718      release_1_1 (as run 70)
+76 attn_scorer  clean clone of b83626b     sign-off  +3.7     0.0      +6.9 FF 0   0        8,228      release_1_1 (as run 71)
+77 attn_scorer  clean clone, revision B    sign-off  +2.8     0.0      +6.4 FF 0   --       8,242      release_1_1 (as run 73)
+78 bermejo_attn clean clone of b83626b     sign-off  --       --       --      --  0        --         release_1_1 (stopped, 24
+                                                                                                       checks passed)
+79 bermejo_attn clean clone, revision B    sign-off  --       --       --      --  --       --         release_1_1 (stopped, 24
+                                                                                                       checks passed)
 == ============ ========================== ========= ======== ======== ======= === ======== ========== ============================

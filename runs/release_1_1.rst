@@ -1,0 +1,168 @@
+.. ===========================================================================
+.. release_1_1.rst
+.. Record of release 1.1, runs 75 to 79
+.. ===========================================================================
+
+========================
+Run record: release 1.1
+========================
+
+1 Release run
+=============
+
+Release 1.1 is commit ``b83626b``. Its release run is one ``make signoff
+RELEASE=1 JOBS=4`` of a clean checkout of that commit, a clone in a folder
+of its own with an empty build folder, on 15 cores with the levels' pinned
+thread counts. It built both revisions of every level, the revision B ECO
+of the scorer and revision B's top stream and views included, and started
+``signoff run --release`` on all five configurations (runs 75 to 79) and
+the own checks of the target beside them. It was stopped at the session's
+landing time, 5 h 37 min in, with the two tops' runs, revision B's scorer
+view match and the area and power split, which waits for the tops' runs,
+not ended. The verdicts are listed below.
+
+=== ======================= =========== ========= ========= ========================
+Run Configuration           Checks      Setup, SS Hold, FF  Not applicable
+=== ======================= =========== ========= ========= ========================
+75  attn_slice              28 passed   +11.76 ps +7.39 ps  lock, frozen, antenna,
+                                                            rebuilt, levels, faults
+76  attn_scorer             28 passed   +3.72 ps  +6.90 ps  the same
+77  attn_scorer_revision_b  29 passed   +2.78 ps  +6.41 ps  lock, antenna, rebuilt,
+                                                            levels, faults
+78  bermejo_attn            24 passed,  not       not       design rules and
+                            stopped     reported  reported  mutants still running
+79  bermejo_attn_revision_b 24 passed,  not       not       the same
+                            stopped     reported  reported
+=== ======================= =========== ========= ========= ========================
+
+Runs 75 to 77 gave SIGNOFF PASS under the release bars. Runs 78 and 79
+had passed 24 checks each, bench, coverage, equivalence, gate simulation,
+IR drop, LVS, routing and timing among them, with none failed, when the
+release run was stopped at the session's landing time. Their design rule
+decks had ended 80 of 256 windows at 01:45. The top's static IR drop in run
+78 was 1.82 mV on VDD and 1.36 mV on VSS, 0.26% and 0.19% of 0.7 V, from
+the solver's logs. The tops stay signed off on runs 72 and 74 of the same
+layouts' commit ``52fb130``, and the release run as one passing ``make
+signoff RELEASE=1`` is still to come.
+
+Under ``--release`` the record check compares each figure with
+runs/signoff.csv, which ``--record`` wrote from runs 70 to 74 on commit
+``52fb130``. It found every figure as recorded. The layouts of runs 70 to
+74 were not kept on this machine, so no byte comparison with them was
+made. The commits between ``52fb130`` and ``b83626b`` change no input of a
+flow stage.
+
+2 Steps and their times
+=======================
+
+``make signoff`` runs its steps side by side as their inputs allow. The
+times below are read from the step logs of the release run.
+
+=============================================== ============== ==============
+Step                                            Start          End
+=============================================== ============== ==============
+Slice, synthesis to hand-off                    20:46          21:47
+Scorer, synthesis to hand-off                   20:46          22:53
+Slice sign-off run (75)                         21:47          23:06
+Top, synthesis to hand-off                      22:53          00:15
+Revision B scorer, synthesis, ECO and finish    22:53          00:05
+Revision B top, stream and views                00:15          00:18
+Scorer and revision B scorer sign-off (76, 77)  00:05          00:41
+Revision B scan, reset and final checks         00:18          00:31
+Top sign-off runs (78, 79)                      00:37          stopped
+=============================================== ============== ==============
+
+The longest chain is the scorer's build (2 h 7 min), the top's build
+(1 h 22 min) and a top's sign-off run, whose design rule deck alone needs
+about 110 minutes for 256 windows beside the other top's run. It comes to
+about 6 h 30 min from an empty build folder, longer than the time between
+the start of a working session and its landing.
+
+3 Revision B through the own checks
+===================================
+
+Revision B's scorer is revision A's routed database with the keep unit
+added by the ECO, whose scan section puts the 16 new flops into one chain
+ahead of an anchor flop on the register tree. Three own checks now follow
+it, and ``make signoff`` runs them in its revision B steps. Their results
+in the release run are listed below.
+
+=============================== ==========================================================
+Check                           Result
+=============================== ==========================================================
+``revision-b-scan-shift``,      8 chains of 690 to 707 flops, each shifted from
+scorer alone                    ``scan_in`` to ``scan_out`` in simulation (70.9 s). Chain
+                                3 holds the 16 new flops, 707 against 691 in revision A.
+``revision-b-scan-shift``,      9 chains of 58 to 2,347 flops through the top, the
+under the top                   revision B scorer and the four slices, each shifted in
+                                simulation (503.5 s).
+``revision-b-xcheck-netlist``   No control output unknown after reset, on the top's, the
+                                revision B scorer's and the slice's final netlists
+                                (33.0 s), and the run without the core reset fails.
+``revision-b-check-final``      Utilization 51.3% (band 38 to 54%), SLVT 363 of 60,575
+                                cells (0.6%), 8 chains reaching ``scan_out`` with 690 to
+                                707 steps, 5,540 scan flops and no plain flop. PLACED
+                                CHECKS PASS.
+=============================== ==========================================================
+
+The same checks on revision A gave 8 chains of 690 or 691 flops at the
+scorer, a final utilization of 51.2% and an SLVT share of 0.6%. The fault
+runs of these checks (``scan-shift-fault``, the reset check without the
+core reset, ``check-faults``) work on revision A's netlists and databases,
+so no fault was put into revision B's splice itself. ``check-faults``
+belongs to ``make test``, not to ``make signoff``.
+
+4 Own checks
+============
+
+The own checks of the target and their results in the release run are
+listed below, each with its fault run. ``power-area-split`` did not run,
+since it reads the tops' sign-off power tables.
+
+=============================== ================================ ==========================================
+Target                          Fault run                        Result
+=============================== ================================ ==========================================
+``scan-shift``                  ``scan-shift-fault``             8, 8 and 9 chains pass at the slice,
+                                                                 scorer and top. The cut slice chain 3
+                                                                 fails alone.
+``xcheck``,                     inside the targets               pass, and each fails without the core
+``xcheck-netlist``                                               reset
+``flat-timing``                 ``flat-timing-fault``            setup +7.8 ps at SS, hold +6.1 ps at FF
+                                                                 and +7.4 ps at SS, both modes. Earliest
+                                                                 partition input 43.9 ps at FF and 89.1 ps
+                                                                 at SS. The fault run fails on the short
+                                                                 period, the missing parasitics and on 268
+                                                                 pins under a 60 ps budget.
+``check-final``                 ``check-faults`` in make test    PLACED CHECKS PASS at every level,
+                                                                 utilization 56.2% (slice) and 51.2%
+                                                                 (scorer)
+``corner-figures``              ``corner-figures-fault``         PASS at every level and corner. The 1 ps
+                                                                 budget fails on all 1,666 inputs.
+``latency``                     ``latency-fault``                4 cycles for every block, limit 5. A
+                                                                 limit of 3 fails.
+``softmax-equiv``               ``softmax-equiv-fault``          379 of 379 registers and 50 of 50 output
+                                                                 bits proved. The inverted gate fails.
+``view-match-levels``           ``view-match-faults``            VIEW MATCH PASS at every level and
+                                                                 corner. The renamed pin and the fast
+                                                                 view fail.
+``hold-classes``                ``hold-classes-fault``           687 hold cells at the slice and 1,508
+                                                                 at the scorer. A database without hold
+                                                                 cells fails.
+``revision-b-scan-shift``,      none on revision B               pass (section 3)
+``revision-b-xcheck-netlist``,
+``revision-b-check-final``
+``revision-b-count``            ``revision-b-count-fault``       64 of 300 in the ECO step. A limit of 10
+                                                                 fails.
+``revision-b-loop-timing``      ``revision-b-loop-timing-fault`` +7.3 ps in revision B and +8.2 ps in
+                                                                 revision A at SS. A period 300 ps short
+                                                                 fails at -292.7 ps.
+``revision-b-flat-timing``      none                             setup +4.9 ps at SS, hold +6.1 ps at FF
+                                                                 and +7.4 ps at SS, both modes. Earliest
+                                                                 partition input 43.2 ps at FF and 88.0 ps
+                                                                 at SS.
+``revision-b-handoff``          none                             written
+``revision-b-top-view-match``   none                             LEF MATCH PASS, 685 pins and the size.
+                                                                 VIEW MATCH PASS at SS, FF and TT.
+Scorer view match, revision B   none                             still running at landing time
+                                                                 (``revision-b-scorer-view-match``)
+=============================== ================================ ==========================================
