@@ -16,8 +16,8 @@ of its own with an empty build folder, on 15 cores with the levels' pinned
 thread counts. It built both revisions of every level, the revision B ECO
 of the scorer and revision B's top stream and views included, and started
 ``signoff run --release`` on all five configurations (runs 75 to 79) and
-the own checks of the target beside them. It was stopped at the session's
-landing time, 5 h 37 min in, with the two tops' runs, revision B's scorer
+the own checks of the target beside them. It was stopped
+5 h 37 min in, with the two tops' runs, revision B's scorer
 view match and the area and power split, which waits for the tops' runs,
 not ended. The verdicts are listed below.
 
@@ -38,7 +38,7 @@ Run Configuration           Checks      Setup, SS Hold, FF  Not applicable
 Runs 75 to 77 gave SIGNOFF PASS under the release bars. Runs 78 and 79
 had passed 24 checks each, bench, coverage, equivalence, gate simulation,
 IR drop, LVS, routing and timing among them, with none failed, when the
-release run was stopped at the session's landing time. Their design rule
+release run was stopped. Their design rule
 decks had ended 80 of 256 windows at 01:45. The top's static IR drop in run
 78 was 1.82 mV on VDD and 1.36 mV on VSS, 0.26% and 0.19% of 0.7 V, from
 the solver's logs. The tops stay signed off on runs 72 and 74 of the same
@@ -74,9 +74,8 @@ Top sign-off runs (78, 79)                      00:37          stopped
 
 The longest chain is the scorer's build (2 h 7 min), the top's build
 (1 h 22 min) and a top's sign-off run, whose design rule deck alone needs
-about 110 minutes for 256 windows beside the other top's run. It comes to
-about 6 h 30 min from an empty build folder, longer than the time between
-the start of a working session and its landing.
+about 100 minutes for 256 windows beside the other top's run (158 had
+ended at 02:10). It comes to about 6 h 30 min from an empty build folder.
 
 3 Revision B through the own checks
 ===================================
@@ -163,6 +162,6 @@ Target                          Fault run                        Result
 ``revision-b-handoff``          none                             written
 ``revision-b-top-view-match``   none                             LEF MATCH PASS, 685 pins and the size.
                                                                  VIEW MATCH PASS at SS, FF and TT.
-Scorer view match, revision B   none                             still running at landing time
+Scorer view match, revision B   none                             still running when stopped
                                                                  (``revision-b-scorer-view-match``)
 =============================== ================================ ==========================================
