@@ -125,7 +125,8 @@ well-formed packet for it has been written in the scorer.
 ``refill_tready`` is a registered output. At a first beat it rises two
 cycles after the beat is presented, but not before cycle s + 10 after a pass
 start decision in cycle s, nor before the third cycle after the cycle at
-whose end the bank's ``bnk_busy`` falls. The two cycles let the top sample
+whose end the bank's ``bnk_busy`` falls, nor before cycle 6 after
+``core_rst_n`` rises (the specification, section 3.2). The two cycles let the top sample
 ``refill_tdest`` before it decides. Within a packet it stays high, except at
 beat 31 while the top's summary slot is occupied. It is low while the core is
 in reset.
@@ -320,7 +321,9 @@ cycle
 Two survivors of one scan pair                        Both are queued, the even block first.
 Query beats while a pass is running                   The staging register takes one query. ``query_ready`` is low while
                                                       it is full.
-Ring update during a pass                             The core takes the new configuration at the next pass start.
+Ring update during a pass                             The running pass keeps its configuration. A pass whose start
+                                                      decision comes 9 or more ``ring_clk`` periods after the update
+                                                      takes the new one (the specification, section 3.3).
 Ring shift and ring update in one ``ring_clk`` edge   The shift takes place and the update is ignored.
 Result link held by ``result_ready`` low              The result beats hold and no new pass starts until the last beat
                                                       has been taken.

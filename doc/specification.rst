@@ -374,7 +374,7 @@ registers as well, so that every level leaves reset in the same cycle.
 synchronizer's output, so that no port accepts or offers a transfer while the
 logic behind it is in reset. Counting the rising edges of ``core_clk`` after
 ``core_rst_n`` rises, ``query_ready`` can first be high in cycle 5, and
-``refill_tready``, at a first beat held through the reset, in cycle 6.
+``refill_tready``, at a first beat, in cycle 6.
 
 A core reset alone aborts the pass, empties the queue, marks every block
 invalid, drops the staged query, an open packet and a pending summary, and
@@ -382,7 +382,7 @@ raises a reload request. The ring side answers it with a transfer of the
 update register, and no pass starts until that transfer has arrived. A ring
 reset alone restores the shift and update registers to their defaults and
 starts a transfer, which loads the shadow with the defaults. The core
-applies them at its next pass start. The shadow itself has no reset, so that
+applies them from the pass that section 3.3 names. The shadow itself has no reset, so that
 a ring reset never changes it while the core may be capturing it.
 
 The minimum lengths are 2 ``core_clk`` cycles for ``core_rst_n`` and 2
