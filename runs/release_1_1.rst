@@ -1,6 +1,6 @@
 .. ===========================================================================
 .. release_1_1.rst
-.. Record of release 1.1, runs 75 to 79
+.. Record of release 1.1, runs 75 to 81
 .. ===========================================================================
 
 ========================
@@ -33,22 +33,26 @@ Run Configuration           Checks      Setup, SS Hold, FF  Not applicable
                             stopped     reported  reported  mutants still running
 79  bermejo_attn_revision_b 24 passed,  not       not       the same
                             stopped     reported  reported
+80  bermejo_attn            29 passed   +39.87 ps +6.06 ps  lock, frozen, antenna,
+                                                            rebuilt, faults
+81  bermejo_attn_revision_b 29 passed   +39.87 ps +6.06 ps  the same
 === ======================= =========== ========= ========= ========================
 
 Runs 75 to 77 gave SIGNOFF PASS under the release bars. Runs 78 and 79
 had passed 24 checks each, bench, coverage, equivalence, gate simulation,
 IR drop, LVS, routing and timing among them, with none failed, when the
-release run was stopped. Their design rule
-decks had ended 80 of 256 windows at 01:45. The top's static IR drop in run
-78 was 1.82 mV on VDD and 1.36 mV on VSS, 0.26% and 0.19% of 0.7 V, from
-the solver's logs. The tops stay signed off on runs 72 and 74 of the same
-layouts' commit ``52fb130``, and the release run as one passing ``make
-signoff RELEASE=1`` is still to come.
+release run was stopped. Their design rule decks had ended 158 of 256
+windows. The steps that had not ended were then run alone on the release
+run's build folder, with no source file of the clone and no layout changed
+(section 5). The tops' runs there, 80 and 81, gave SIGNOFF PASS under the
+release bars. The release run therefore did not give SIGNOFF PASS at every
+level by itself, and no single ``make signoff RELEASE=1`` of release 1.1
+has passed at every level with every own check ended.
 
 Under ``--release`` the record check compares each figure with
 runs/signoff.csv, which ``--record`` wrote from runs 70 to 74 on commit
-``52fb130``. It found every figure as recorded. The layouts of runs 70 to
-74 were not kept on this machine, so no byte comparison with them was
+``52fb130``. It found every figure as recorded, in runs 80 and 81 as
+well. The layouts of runs 70 to 74 were not kept on this machine, so no byte comparison with them was
 made. The commits between ``52fb130`` and ``b83626b`` change no input of a
 flow stage.
 
@@ -115,8 +119,9 @@ belongs to ``make test``, not to ``make signoff``.
 ============
 
 The own checks of the target and their results in the release run are
-listed below, each with its fault run. ``power-area-split`` did not run,
-since it reads the tops' sign-off power tables.
+listed below, each with its fault run. ``power-area-split`` did not run
+in the release run, since it reads the tops' sign-off power tables, and it
+ran after the stop (section 5).
 
 =============================== ================================ ==========================================
 Target                          Fault run                        Result
@@ -163,5 +168,42 @@ Target                          Fault run                        Result
 ``revision-b-top-view-match``   none                             LEF MATCH PASS, 685 pins and the size.
                                                                  VIEW MATCH PASS at SS, FF and TT.
 Scorer view match, revision B   none                             still running when stopped
-                                                                 (``revision-b-scorer-view-match``)
+                                                                 (``revision-b-scorer-view-match``),
+                                                                 and passed after the stop (section 5)
 =============================== ================================ ==========================================
+
+5 Steps ended after the stop
+============================
+
+The four steps that the release run had not ended were run in the clone of
+``b83626b`` on its own build folder, with the layouts, views and
+partitions' reports that the release run had written. Each command is the
+one that ``make signoff RELEASE=1`` gives the step. The two tops' runs ran
+side by side with 7 jobs each, alone on the machine. Their verdicts and
+times are listed below.
+
+=========================================== ========================================== ==========
+Step                                        Result                                     Wall time
+=========================================== ========================================== ==========
+Run 80, ``bermejo_attn``, ``--release``     SIGNOFF PASS, 29 checks passed, setup      6,230 s
+                                            +39.9 ps at SS, hold +6.1 ps at FF, static
+                                            IR drop 1.82 mV on VDD (0.26%) and 1.36 mV
+                                            on VSS (0.19%)
+Run 81, ``bermejo_attn_revision_b``,        SIGNOFF PASS, 29 checks passed, setup      6,292 s
+``--release``                               +39.9 ps at SS, hold +6.1 ps at FF, IR
+                                            drop 1.82 mV on VDD
+``revision-b-scorer-view-match``            LEF MATCH PASS, 331 pins and the size.     592 s
+                                            VIEW MATCH PASS at SS, FF and TT.
+``power-area-split``                        Written for every level. Top hold cells    12 s
+                                            2,568 (250.16 um2, 7.0% of cell area)
+=========================================== ========================================== ==========
+
+In runs 80 and 81 the mutant check ended at 3,676 s and 3,816 s, and the
+design rule deck took about 85 minutes for its 256 windows. A top's run
+alone on the machine thus takes about 1 h 45 min, against more than 2 h 30
+min beside the other steps of the release run. The longest chain of ``make
+signoff`` from an empty build folder is then the scorer's build (2 h 7
+min), the revision B ECO (1 h 11 min), the revision B scorer's run (about
+35 min) and the revision B top's run, about 5 h 40 min with no step
+slowed by another. In the release run the steps beside one another
+oversubscribed the 15 cores, and the chain came to about 6 h 30 min.

@@ -107,4 +107,6 @@ No Level        Change                     Stage     WNS (ps) TNS (ns) Hold    D
                                                                                                        checks passed)
 79 bermejo_attn clean clone, revision B    sign-off  --       --       --      --  --       --         release_1_1 (stopped, 24
                                                                                                        checks passed)
+80 bermejo_attn release run's build        sign-off  +39.9    0.0      +6.1 FF 0   0        3,589      release_1_1 (as run 72)
+81 bermejo_attn the same, revision B       sign-off  +39.9    0.0      +6.1 FF 0   --       3,589      release_1_1 (as run 74)
 == ============ ========================== ========= ======== ======== ======= === ======== ========== ============================
