@@ -109,11 +109,12 @@ under the top                   revision B scorer and the four slices, each shif
 =============================== ==========================================================
 
 The same checks on revision A gave 8 chains of 690 or 691 flops at the
-scorer, a final utilization of 51.2% and an SLVT share of 0.6%. The fault
-runs of these checks (``scan-shift-fault``, the reset check without the
-core reset, ``check-faults``) work on revision A's netlists and databases,
-so no fault was put into revision B's splice itself. ``check-faults``
-belongs to ``make test``, not to ``make signoff``.
+scorer, a final utilization of 51.2% and an SLVT share of 0.6%. In the
+release run, ``scan-shift-fault`` cut a chain of revision A's slice, and
+``check-faults``, which belongs to ``make test``, works on revision A's
+databases. The reset check's run without the core reset is made on
+revision B's netlists as well, and failed there as it must. The fault run
+of revision B's scan splice came after the release (section 6).
 
 4 Own checks
 ============
@@ -152,9 +153,10 @@ Target                          Fault run                        Result
 ``hold-classes``                ``hold-classes-fault``           687 hold cells at the slice and 1,508
                                                                  at the scorer. A database without hold
                                                                  cells fails.
-``revision-b-scan-shift``,      none on revision B               pass (section 3)
-``revision-b-xcheck-netlist``,
-``revision-b-check-final``
+``revision-b-scan-shift``       ``revision-b-scan-shift-fault``, pass (section 3). The fault run came
+                                after the release                after the release (section 6).
+``revision-b-xcheck-netlist``   inside the target                pass, and fails without the core reset
+``revision-b-check-final``      none on revision B               pass (section 3)
 ``revision-b-count``            ``revision-b-count-fault``       64 of 300 in the ECO step. A limit of 10
                                                                  fails.
 ``revision-b-loop-timing``      ``revision-b-loop-timing-fault`` +7.3 ps in revision B and +8.2 ps in
@@ -207,3 +209,29 @@ min), the revision B ECO (1 h 11 min), the revision B scorer's run (about
 35 min) and the revision B top's run, about 5 h 40 min with no step
 slowed by another. In the release run the steps beside one another
 oversubscribed the 15 cores, and the chain came to about 6 h 30 min.
+
+6 Fault run of revision B's scan splice
+=======================================
+
+``make revision-b-scan-shift-fault`` was added to the revision B steps of
+``make signoff`` after the release. It cuts chain 3 of the revision B
+scorer's final netlist twice, each time in a copy. The entry cut feeds the
+first new flop's scan input from ``scan_en``, and the anchor cut does the
+same at the revision A flop that follows the last new flop. Each copy must
+fail the scan shift at chain 3 alone, and the chain count must name the
+flop ahead of the cut as the last one reached. Its run on the release
+run's revision B netlist gave the results below.
+
+========== ================================== ====================================== ==========
+Cut        Flop cut                           Chain 3 breaks after                   Other
+                                                                                     chains
+========== ================================== ====================================== ==========
+entry      ``u_keep/newest_block[4]``         ``u_queue/write_pointer[0]``, the       7 pass
+                                              revision A flop ahead of the splice
+anchor     ``u_queue/entry[4][1]``            ``u_keep/stage5_kept[0]``, the last     7 pass
+                                              new flop
+========== ================================== ====================================== ==========
+
+Both copies failed as they must, and the target passed in 3 min 45 s. With
+chain 2 named in place of chain 3, where no new flop lies, the target fails
+with "no splice of new flops inside chain 2".

@@ -4,7 +4,7 @@
 # ============================================================================
 
 .PHONY: scan-shift scan-shift-level scan-shift-fault xcheck-netlist \
-        revision-b-scan-shift revision-b-xcheck-netlist
+        revision-b-scan-shift revision-b-scan-shift-fault revision-b-xcheck-netlist
 
 SCAN_BUILD  = build/scan
 SCAN_MODELS = $(SCAN_BUILD)/models/cells.v
@@ -99,6 +99,43 @@ scan-shift-fault: $(SCAN_MODELS)
 	grep -q "^chain 3 FAIL: scan_out does not repeat scan_in" $(scan_fault_folder)/shift.log
 	test $$(grep -c "^chain [0-9] PASS" $(scan_fault_folder)/shift.log) -eq 7
 	@echo "scan shift fails on the cut chain alone, as it must"
+
+# Revision B's splice in scorer chain 3, cut where the chain enters the new
+# flops and again at the anchor flop that follows them. Each copy must fail
+# at chain 3 alone, with the break after the flop ahead of the cut.
+splice_chain  = 3
+splice_order  = $(SCAN_BUILD)/attn_scorer_revision_b/chains.txt.order
+splice_folder = $(SCAN_BUILD)/fault_revision_b
+
+revision-b-scan-shift-fault: $(SCAN_MODELS)
+	$(scan_make) scan-shift-level SCAN_LEVEL=attn_scorer_revision_b
+	rm -rf $(splice_folder)
+	mkdir -p $(splice_folder)
+	awk '$$1 == $(splice_chain) {print $$3}' $(splice_order) > $(splice_folder)/chain.txt
+	first=$$(grep -n '^u_keep/' $(splice_folder)/chain.txt | head -1 | cut -d: -f1 || true); \
+	last=$$(grep -n '^u_keep/' $(splice_folder)/chain.txt | tail -1 | cut -d: -f1 || true); \
+	if [ -z "$$first" ] || [ "$$first" -lt 2 ] || [ "$$last" -ge $$(wc -l < $(splice_folder)/chain.txt) ]; then \
+	  echo "SCAN FAIL: no splice of new flops inside chain $(splice_chain)"; exit 1; \
+	fi; \
+	for cut in entry:$$first anchor:$$((last + 1)); do \
+	  name=$${cut%%:*}; line=$${cut#*:}; \
+	  flop=$$(sed -n "$${line}p" $(splice_folder)/chain.txt); \
+	  before=$$(sed -n "$$((line - 1))p" $(splice_folder)/chain.txt); \
+	  tclsh tb/scan/scan_cut.tcl $(scan_netlists_attn_scorer_revision_b) $(splice_order) $(splice_chain) \
+	    $(splice_folder)/$$name.v "$$flop" || exit 1; \
+	  if $(scan_make) scan-shift-level SCAN_LEVEL=attn_scorer_revision_b \
+	       scan_netlists=$(splice_folder)/$$name.v scan_folder=$(splice_folder)/$$name > $(splice_folder)/$$name.log 2>&1; then \
+	    echo "SCAN FAULT MISSED: the $$name cut passes"; exit 1; \
+	  fi; \
+	  grep -qxF "SCAN CHAIN FAIL attn_scorer chain $(splice_chain) breaks after $$before" $(splice_folder)/$$name/chains.log \
+	    || { echo "SCAN FAULT MISSED: the $$name cut does not break chain $(splice_chain) after $$before"; exit 1; }; \
+	  grep -q "^chain $(splice_chain) FAIL: scan_out does not repeat scan_in" $(splice_folder)/$$name/shift.log \
+	    || { echo "SCAN FAULT MISSED: chain $(splice_chain) shifts through the $$name cut"; exit 1; }; \
+	  test $$(grep -c "^chain [0-9] PASS" $(splice_folder)/$$name/shift.log) -eq 7 \
+	    || { echo "SCAN FAULT MISSED: the $$name cut changes other chains"; exit 1; }; \
+	  echo "$$name cut at $$flop: chain $(splice_chain) breaks after $$before and fails alone"; \
+	done
+	@echo "scan shift fails on both cuts of revision B's splice, as it must"
 
 # ============================================================================
 # Four-state reset check
