@@ -119,10 +119,10 @@ Run Level        Change                                Stage     Outcome
                  write gates, wide leaves split
 67  attn_slice   run 64, BUFx8 leaves, no dummy loads  hand-off  4,745.80 um2, 7.309 mW
 68  attn_scorer  run 66, BUFx8 leaves, no dummy loads  hand-off  8,251.83 um2, 6.984 mW
-69  bermejo_attn on the views of runs 67 and 68          eco       3,549.09 um2, +26.6 ps, +5.0 ps FF
+69  bermejo_attn on the views of runs 67 and 68        eco       3,549.09 um2, +26.6 ps, +5.0 ps FF
 70  attn_slice   run 67 with the minimum delay budget  hand-off  4,717.68 um2, 7.264 mW, sign-off pass
 71  attn_scorer  run 68 with the minimum delay budget  hand-off  8,228.46 um2, 6.975 mW, sign-off pass
-72  bermejo_attn on the views of runs 70 and 71          hand-off  3,588.52 um2, +39.9 ps, +6.1 ps FF
+72  bermejo_attn on the views of runs 70 and 71        hand-off  3,588.52 um2, +39.9 ps, +6.1 ps FF
 73  attn_scorer  revision B's ECO on run 71            hand-off  64 instances added or moved
 74  bermejo_attn revision B, run 72 with run 73        views     stream and views only
 === ============ ===================================== ========= ====================================
@@ -391,10 +391,11 @@ runs/pictures/attn_scorer_run68_final.png.
 7 Still open
 ============
 
-The items below remain before release 1.1.
+The items below remain open after release 1.1.
 
-* ``make signoff RELEASE=1`` on a clean checkout of the commit that holds
-  these figures, which makes the release.
+* One ``make signoff RELEASE=1`` of a clean checkout of release 1.1 that
+  passes at every level with every own check ended (the run record of
+  release 1.1, section 5).
 * The scorer's macro clock buffers fed from above the tree's latency
   buffers, which was not run. Run 71's 796 write data hold cells would not
   be needed at FF (none of their paths fails without them), and the tree
