@@ -103,6 +103,8 @@ scan-shift-fault: $(SCAN_MODELS)
 # Revision B's splice in scorer chain 3, cut where the chain enters the new
 # flops and again at the anchor flop that follows them. Each copy must fail
 # at chain 3 alone, with the break after the flop ahead of the cut.
+# The cut script cuts the middle entry of an order file, so each cut gets an
+# order file of three entries with its flop in the middle.
 splice_chain  = 3
 splice_order  = $(SCAN_BUILD)/attn_scorer_revision_b/chains.txt.order
 splice_folder = $(SCAN_BUILD)/fault_revision_b
@@ -121,8 +123,12 @@ revision-b-scan-shift-fault: $(SCAN_MODELS)
 	  name=$${cut%%:*}; line=$${cut#*:}; \
 	  flop=$$(sed -n "$${line}p" $(splice_folder)/chain.txt); \
 	  before=$$(sed -n "$$((line - 1))p" $(splice_folder)/chain.txt); \
-	  tclsh tb/scan/scan_cut.tcl $(scan_netlists_attn_scorer_revision_b) $(splice_order) $(splice_chain) \
-	    $(splice_folder)/$$name.v "$$flop" || exit 1; \
+	  printf '%s attn_scorer %s\n' $(splice_chain) "$$before" $(splice_chain) "$$flop" $(splice_chain) "$$flop" \
+	    > $(splice_folder)/$$name.order; \
+	  tclsh tb/scan/scan_cut.tcl $(scan_netlists_attn_scorer_revision_b) $(splice_folder)/$$name.order $(splice_chain) \
+	    $(splice_folder)/$$name.v > $(splice_folder)/$$name.cut.log || { cat $(splice_folder)/$$name.cut.log; exit 1; }; \
+	  grep -qxF "scan_cut: chain $(splice_chain) cut at $$flop" $(splice_folder)/$$name.cut.log \
+	    || { echo "SCAN FAIL: the $$name cut is not at $$flop"; exit 1; }; \
 	  if $(scan_make) scan-shift-level SCAN_LEVEL=attn_scorer_revision_b \
 	       scan_netlists=$(splice_folder)/$$name.v scan_folder=$(splice_folder)/$$name > $(splice_folder)/$$name.log 2>&1; then \
 	    echo "SCAN FAULT MISSED: the $$name cut passes"; exit 1; \

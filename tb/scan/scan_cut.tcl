@@ -3,11 +3,10 @@
 # Netlist copy with one scan chain cut
 # ============================================================================
 
-# tclsh scan_cut.tcl NETLIST ORDER CHAIN OUTPUT [FLOP]
-# The middle flop of CHAIN, or FLOP where it is given, takes its scan input
-# from scan_en instead of the flop before it, so the chain breaks there and
-# its tail shifts constants.
-lassign $argv netlist order_file chain output flop
+# tclsh scan_cut.tcl NETLIST ORDER CHAIN OUTPUT
+# The middle flop of CHAIN takes its scan input from scan_en instead of the
+# flop before it, so the chain breaks there and its tail shifts constants.
+lassign $argv netlist order_file chain output
 
 set channel [open $order_file]
 set flops {}
@@ -21,12 +20,7 @@ if {[llength $flops] < 3} {
   puts "scan_cut: chain $chain holds [llength $flops] flops of its own"
   exit 1
 }
-if {$flop eq ""} {
-  set flop [lindex $flops [expr {[llength $flops] / 2}]]
-} elseif {[lsearch -exact $flops $flop] < 0} {
-  puts "scan_cut: $flop is not on chain $chain"
-  exit 1
-}
+set flop [lindex $flops [expr {[llength $flops] / 2}]]
 
 set channel [open $netlist]
 set text [read $channel]
