@@ -112,7 +112,8 @@ The same checks on revision A gave 8 chains of 690 or 691 flops at the
 scorer, a final utilization of 51.2% and an SLVT share of 0.6%. In the
 release run, ``scan-shift-fault`` cut a chain of revision A's slice, and
 ``check-faults``, which belongs to ``make test``, works on revision A's
-databases. The reset check's run without the core reset is made on
+databases. The fault run of revision B's final placed-design checks came
+after the release (section 7). The reset check's run without the core reset is made on
 revision B's netlists as well, and failed there as it must. The fault run
 of revision B's scan splice came after the release (section 6).
 
@@ -235,3 +236,33 @@ anchor     ``u_queue/entry[4][1]``            ``u_keep/stage5_kept[0]``, the las
 Both copies failed as they must, and the target passed in 3 min 45 s. With
 chain 2 named in place of chain 3, where no new flop lies, the target fails
 with "no splice of new flops inside chain 2".
+
+The cut script of the bench cuts the middle flop of the chain that its
+order file lists. The target therefore writes, for each cut, an order file
+of three entries with the flop to cut in the middle. Run again in this
+form on the same netlist, the target passed in 3 min 14 s with the same
+cuts and the same breaks.
+
+7 Fault run of revision B's final placed-design checks
+======================================================
+
+``make revision-b-check-final-fault`` was added to the revision B steps of
+``make signoff`` after the release. It writes a copy of the revision B
+scorer's final database with one macro turned, one port moved off its
+edge and the scan input of one new flop of the keep unit cut, and the
+final placed-design checks must miss all three. Its run on the release
+run's database gave the misses below.
+
+========================================= ==================================================
+Fault in the copy                         Miss reported
+========================================= ==================================================
+``u_memory/u_cmax_even/u_macro`` turned   "is MX, planned MY" and "is PLACED, not fixed",
+to MX                                     with the cells under its keep-out
+``blk_block[0]`` moved off its edge       "is not on the south edge"
+Scan input of ``u_keep/stage5_kept[0]``   "chain 3 does not reach scan_out[3]" and
+cut                                       "scan flop ... has no scan input"
+========================================= ==================================================
+
+The checks reported 2,767 misses in all, most of them cells inside the
+turned macro's keep-out, and the target passed in 53 s. With a name that
+matches no scan flop the copy is not written and the target fails.

@@ -26,11 +26,19 @@ foreach bpin [$port getBPins] {
 }
 puts "moved [$port getName]"
 
+# SCAN_CUT, where it is set, limits the cut to scan flops whose names match it
+set scan_cut [expr {[info exists ::env(SCAN_CUT)] ? $::env(SCAN_CUT) : "*"}]
+set cut ""
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && [string match $scan_cut [$inst getName]]} {
+    set cut $inst
     [$inst findITerm SI] disconnect
     puts "cut the scan input of [$inst getName]"
     break
   }
+}
+if {$cut eq ""} {
+  puts "no scan flop matches $scan_cut"
+  exit 1
 }
 write_db $::env(BAD)

@@ -111,7 +111,7 @@ own_checks = scan-shift scan-shift-fault xcheck xcheck-netlist flat-timing flat-
              softmax-equiv softmax-equiv-fault view-match-levels view-match-faults \
              hold-classes hold-classes-fault
 revision_b_scan   = revision-b-scan-shift revision-b-scan-shift-fault revision-b-xcheck-netlist \
-                    revision-b-check-final
+                    revision-b-check-final revision-b-check-final-fault
 revision_b_checks = revision-b-count-fault revision-b-loop-timing revision-b-loop-timing-fault \
                     revision-b-flat-timing revision-b-handoff revision-b-top-view-match \
                     revision-b-scorer-view-match
