@@ -28,7 +28,7 @@ STAMPS     = $(BUILD)/stamps
 # The stage scripts find their level and folder here
 export LEVEL BUILD THREADS
 
-.PHONY: synth floorplan pdn place all-place early bench mutants check-placed check-faults xcheck test signoff power-sources clean
+.PHONY: synth floorplan pdn place all-place early bench mutants check-placed check-faults layout-faults xcheck test signoff power-sources clean
 
 # ============================================================================
 # Content stamps
@@ -153,24 +153,38 @@ check-placed: place
 	LEVEL=$(LEVEL) ODB=$(BUILD)/4_place.odb openroad -exit -no_init flow/checks/placed_checks.tcl \
 	  2>&1 | tee $(BUILD)/reports/placed_checks.log | grep -E "^(MISS|PLACED|utilization|SLVT|chain|scan)"
 
-# The same check on a copy with a turned macro, a moved port and a cut chain
+# The same check on a copy with a turned macro, a moved port and a cut
+# chain, and with faulty constraints or an SLVT limit of 0%, must miss each.
 check-faults: place
-	LEVEL=$(LEVEL) ODB=$(BUILD)/4_place.odb BAD=$(BUILD)/bad_place.odb \
-	  openroad -exit -no_init flow/checks/bad_layout.tcl > $(BUILD)/logs/bad_layout.log 2>&1
-	! LEVEL=$(LEVEL) ODB=$(BUILD)/bad_place.odb openroad -exit -no_init flow/checks/placed_checks.tcl \
-	  > $(BUILD)/logs/bad_checks.log 2>&1
-	grep -q "MISS macro .* is MX, planned" $(BUILD)/logs/bad_checks.log
-	grep -q "MISS port .* is not on the" $(BUILD)/logs/bad_checks.log
-	grep -q "MISS chain .* does not reach" $(BUILD)/logs/bad_checks.log
-	sed 's/^set_load .*/&\nset_false_path -from [get_ports no_such_port]/' constraints/$(LEVEL)_func.sdc > $(BUILD)/bad_func.sdc
-	! SDC_FILES=$(BUILD)/bad_func.sdc LEVEL=$(LEVEL) ODB=$(BUILD)/4_place.odb \
-	  openroad -exit -no_init flow/checks/placed_checks.tcl > $(BUILD)/logs/bad_sdc.log 2>&1
-	grep -q "MISS .*no_such_port' not found" $(BUILD)/logs/bad_sdc.log
-	grep -v '^set_output_delay' constraints/$(LEVEL)_func.sdc > $(BUILD)/bad_func.sdc
-	! SDC_FILES=$(BUILD)/bad_func.sdc LEVEL=$(LEVEL) ODB=$(BUILD)/4_place.odb \
-	  openroad -exit -no_init flow/checks/placed_checks.tcl > $(BUILD)/logs/bad_sdc.log 2>&1
-	grep -q "MISS .*unconstrained endpoints" $(BUILD)/logs/bad_sdc.log
-	@echo "placed checks fail on the faulty copy, as they must"
+	$(MAKE) --no-print-directory layout-faults FAULT_ODB=$(BUILD)/4_place.odb FAULT_DIR=$(BUILD)/faults
+
+# SCAN_CUT, where it is given, names the scan flops that the cut may take.
+layout-faults:
+	@if [ ! -f $(FAULT_ODB) ]; then echo "MISS $(FAULT_ODB) does not exist"; exit 1; fi
+	rm -rf $(FAULT_DIR)
+	mkdir -p $(FAULT_DIR)
+	LEVEL=$(LEVEL) ODB=$(FAULT_ODB) BAD=$(FAULT_DIR)/bad.odb $(if $(SCAN_CUT),SCAN_CUT='$(SCAN_CUT)') \
+	  openroad -exit -no_init flow/checks/bad_layout.tcl > $(FAULT_DIR)/bad_layout.log 2>&1
+	grep -E "^(turned|moved|cut)" $(FAULT_DIR)/bad_layout.log
+	! LEVEL=$(LEVEL) ODB=$(FAULT_DIR)/bad.odb openroad -exit -no_init flow/checks/placed_checks.tcl \
+	  > $(FAULT_DIR)/bad_checks.log 2>&1
+	grep -E "^MISS (macro|port|chain|scan)" $(FAULT_DIR)/bad_checks.log
+	grep -q "MISS macro .* is MX, planned" $(FAULT_DIR)/bad_checks.log
+	grep -q "MISS port .* is not on the" $(FAULT_DIR)/bad_checks.log
+	grep -q "MISS chain .* does not reach" $(FAULT_DIR)/bad_checks.log
+	sed 's/^set_load .*/&\nset_false_path -from [get_ports no_such_port]/' constraints/$(LEVEL)_func.sdc \
+	  > $(FAULT_DIR)/bad_port.sdc
+	! SDC_FILES=$(FAULT_DIR)/bad_port.sdc LEVEL=$(LEVEL) ODB=$(FAULT_ODB) \
+	  openroad -exit -no_init flow/checks/placed_checks.tcl > $(FAULT_DIR)/bad_port.log 2>&1
+	grep -q "MISS .*no_such_port' not found" $(FAULT_DIR)/bad_port.log
+	grep -v '^set_output_delay' constraints/$(LEVEL)_func.sdc > $(FAULT_DIR)/bad_output.sdc
+	! SDC_FILES=$(FAULT_DIR)/bad_output.sdc LEVEL=$(LEVEL) ODB=$(FAULT_ODB) \
+	  openroad -exit -no_init flow/checks/placed_checks.tcl > $(FAULT_DIR)/bad_output.log 2>&1
+	grep -q "MISS .*unconstrained endpoints" $(FAULT_DIR)/bad_output.log
+	! SLVT_LIMIT=0 LEVEL=$(LEVEL) ODB=$(FAULT_ODB) openroad -exit -no_init flow/checks/placed_checks.tcl \
+	  > $(FAULT_DIR)/slvt.log 2>&1
+	grep -q "^MISS SLVT share" $(FAULT_DIR)/slvt.log
+	@echo "placed checks fail on every fault of $(FAULT_ODB), as they must"
 
 # Four-state simulation: no control output is unknown after reset
 xcheck_files = rtl/attn_pkg.sv $(wildcard rtl/common/*.sv rtl/scorer/*.sv rtl/slice/*.sv rtl/top/*.sv) \

@@ -247,22 +247,29 @@ cuts and the same breaks.
 ======================================================
 
 ``make revision-b-check-final-fault`` was added to the revision B steps of
-``make signoff`` after the release. It writes a copy of the revision B
-scorer's final database with one macro turned, one port moved off its
-edge and the scan input of one new flop of the keep unit cut, and the
-final placed-design checks must miss all three. Its run on the release
+``make signoff`` after the release. It makes on the revision B scorer's
+final database the faults that ``check-faults`` makes on the slice's
+placed database, with a new flop of the keep unit as the scan cut. A copy
+of the database gets one macro turned, one port moved off its edge and one
+scan input cut. The checks then read the uncut database with a false path
+from a port that does not exist, with the output delays left out and with
+an SLVT limit of 0%. Each run must miss its fault. Its run on the release
 run's database gave the misses below.
 
 ========================================= ==================================================
-Fault in the copy                         Miss reported
+Fault                                     Miss reported
 ========================================= ==================================================
 ``u_memory/u_cmax_even/u_macro`` turned   "is MX, planned MY" and "is PLACED, not fixed",
 to MX                                     with the cells under its keep-out
 ``blk_block[0]`` moved off its edge       "is not on the south edge"
 Scan input of ``u_keep/stage5_kept[0]``   "chain 3 does not reach scan_out[3]" and
 cut                                       "scan flop ... has no scan input"
+False path from ``no_such_port``          "port 'no_such_port' not found"
+Output delays left out                    "26 output ports missing set_output_delay"
+SLVT limit 0%                             "SLVT share 0.6% of cells over 0%"
 ========================================= ==================================================
 
-The checks reported 2,767 misses in all, most of them cells inside the
-turned macro's keep-out, and the target passed in 53 s. With a name that
-matches no scan flop the copy is not written and the target fails.
+The faulty copy gave 2,767 misses, most of them cells inside the turned
+macro's keep-out, and the target passed in 120 s. With a name that matches
+no scan flop the copy is not written and the target fails. ``check-faults``
+makes its faults through the same target, and passed on the slice.

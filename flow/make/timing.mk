@@ -3,7 +3,7 @@
 # Flat timing and final layout checks
 # ============================================================================
 
-.PHONY: flat-timing flat-timing-fault check-final revision-b-check-final revision-b-check-final-fault check-slvt-fault corner-figures corner-figures-fault
+.PHONY: flat-timing flat-timing-fault check-final revision-b-check-final revision-b-check-final-fault corner-figures corner-figures-fault
 
 STA ?= sta
 
@@ -124,37 +124,14 @@ check-final:
 revision-b-check-final:
 	$(MAKE) check-final FINAL_LEVELS=attn_scorer FINAL_ROOT=build/revision_b FLAT_TAG=_revision_b
 
-# The same check on a copy of that database with a turned macro, a moved
-# port and the scan input of one of revision B's new flops cut must miss
-# all three.
-revision_b_final     = build/revision_b/attn_scorer/6_final.odb
+# The faults of check-faults on a copy of that database, with the scan
+# input of one of revision B's new flops cut
 revision_b_fault_dir = build/revision_b/attn_scorer/faults
 
 revision-b-check-final-fault:
-	@if [ ! -f $(revision_b_final) ]; then echo "MISS $(revision_b_final) does not exist"; exit 1; fi
-	rm -rf $(revision_b_fault_dir)
-	mkdir -p $(revision_b_fault_dir)
-	LEVEL=attn_scorer ODB=$(revision_b_final) BAD=$(revision_b_fault_dir)/bad_final.odb SCAN_CUT='u_keep/*' \
-	  openroad -exit -no_init flow/checks/bad_layout.tcl > $(revision_b_fault_dir)/bad_layout.log 2>&1
-	grep -E "^(turned|moved|cut)" $(revision_b_fault_dir)/bad_layout.log
-	! LEVEL=attn_scorer ODB=$(revision_b_fault_dir)/bad_final.odb \
-	  openroad -exit -no_init flow/checks/placed_checks.tcl > $(revision_b_fault_dir)/bad_checks.log 2>&1
-	grep -E "^MISS (macro|port|chain|scan)" $(revision_b_fault_dir)/bad_checks.log
-	grep -q "MISS macro .* is MX, planned" $(revision_b_fault_dir)/bad_checks.log
-	grep -q "MISS port .* is not on the" $(revision_b_fault_dir)/bad_checks.log
-	grep -q "MISS chain .* does not reach" $(revision_b_fault_dir)/bad_checks.log
+	$(MAKE) --no-print-directory layout-faults LEVEL=attn_scorer FAULT_ODB=build/revision_b/attn_scorer/6_final.odb \
+	  FAULT_DIR=$(revision_b_fault_dir) SCAN_CUT='u_keep/*'
 	grep -q "MISS scan flop u_keep/.* has no scan input" $(revision_b_fault_dir)/bad_checks.log
-	@echo "final checks miss the faults in revision B's scorer copy, as they must"
-
-# A limit of 0% is below the share of any design with one SLVT cell, so the
-# check must miss it. make check-faults runs this too.
-check-slvt-fault: place
-	! SLVT_LIMIT=0 LEVEL=$(LEVEL) ODB=$(BUILD)/4_place.odb openroad -exit -no_init flow/checks/placed_checks.tcl \
-	  > $(BUILD)/logs/slvt_fault.log 2>&1
-	grep -q "^MISS SLVT share" $(BUILD)/logs/slvt_fault.log
-	@echo "placed checks miss an SLVT limit below the share, as they must"
-
-check-faults: check-slvt-fault
 
 # ============================================================================
 # Clock and partition input figures by corner
