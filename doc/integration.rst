@@ -217,16 +217,15 @@ The block ships in two revisions with the same pins, outline, clocks,
 budgets and power pins. The differences are listed below.
 
 ========== ==================================== ==============================
-Revision   Scorer                               Signed off
+Revision   Scorer                               Sign-off runs
 ========== ==================================== ==============================
-A          skips by the threshold alone         runs 51 to 53, netlist freeze
-                                                at commit ``b133115``
-B          keeps block 0 and the two newest     scorer run 54, top run 55
+A          skips by the threshold alone         slice 75, scorer 76, top 80
+B          keeps block 0 and the two newest     scorer 77, top 81
            blocks N1 and N2 of query beat 4
            (the specification, section 2.8)
 ========== ==================================== ==============================
 
-Revision B is revision A's layout with an ECO of 66 added and 3 moved
+Revision B is revision A's layout with an ECO of 64 added or moved
 instances in the scorer. The slices and the top are unchanged, and the
 top's GDS holds the revision B scorer. Software that fills bits 40:27 of
 query beat 4 as the interface datasheet states gets the keep rule in

@@ -1697,7 +1697,7 @@ module attn_tb;
     settle();
     probe_pass();
 
-    // An update during a pass is taken at the next pass start
+    // Update during a pass
     ring_write(MARGIN_A, 1'b1);
     settle();
     make_probe_query();
